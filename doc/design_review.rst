@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements. Each finding below was shown
+with a failing case. A second reading of the plan added three more cases (S1 to S3). The table keeps the
+result and names the test or run that covers each finding. A run that does not exist yet is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight packets sent back to back at bring-up met a toggle handshake of 6 to 8 ``ch_clk`` cycles, so most
+       were lost, and a packet's effect moved by one visit with the clock phase.
+     - high
+     - Configuration travels in band through its subcarrier's ring with a flag per row. The ingress keeps its own
+       mask, and each slot applies a packet at its ring's head.
+     - bench run ``bringup`` against the model
+   * - R2
+     - The platform's macro models OR a write into the old row, so a tap row written twice read the OR of both.
+       The 64x64 model's ports don't match its LEF and Liberty.
+     - high
+     - Each macro has a behavioural model written from its Liberty pins: two clocks, masked overwrite, unknown
+       read data unless enabled.
+     - wrapper test ``tests/wrappers/run.sh``; every bench run, on RTL and netlists
+   * - R3
+     - The first visit after activation read history registers that have no reset, so the first output and every
+       later tap of that subcarrier were unknown in four-state simulation.
+     - high
+     - The first visit after activation uses zero history.
+     - four-state reset simulation ``tests/reset4``; first visits of every bench run against the model
+   * - R4
+     - With one active subcarrier the gate closed right after the output loaded, so the spine captured the same
+       symbols up to ten times. During ``eq_rst_n`` the gates stayed shut and the lanes never saw their reset.
+     - high
+     - The enable stays on until one edge after the output register loads, the enable registers reset to 1,
+       ``lane_rst_n`` is held for 8 cycles, and the spine captures lane outputs on its own schedule.
+     - bench runs ``sparse`` and ``eq_reset``; four-state reset simulation with no subcarrier active
+   * - R5
+     - A reset of one domain alone replayed a packet, let a packet slip through, or read a stale pointer and a
+       two-bit Gray jump.
+     - high
+     - A ring reset handshake clears all shared state, entered and left in each domain through synchronizers.
+     - bench runs ``eq_reset``, ``ch_reset`` and ``overlap``, with a one-cycle pulse and a transfer in the first
+       accepted cycle
+   * - R6
+     - Inferred clock gates tie their test enable low, so scan shift lost bits behind them.
+     - high
+     - Every clock gate is an explicit ``mimo_icg`` instance with its test enable on ``scan_en``.
+     - scan shift simulation on the scan-inserted netlists (planned with the scan stage)
+   * - R7
+     - Enable registers clocked from the column taps ran about 300 ps early against a 100 ps skew limit.
+     - medium
+     - The enable registers are clocked like the spine registers, and the gating check takes the difference.
+     - clock report and the gating checks of sign-off timing (planned with the clock tree)
+   * - R8
+     - With one M7 track in three reserved, only single minimum-width wires fit on M7, so a double-width trunk
+       and wide M7 straps can't be drawn.
+     - high
+     - The trunk runs on M6 with M5 drops. The supply pins are M7 landing pads feeding the M6 straps.
+     - routing with the reserved tracks blocked, and the IR analysis fed at the pads (planned with routing)
+   * - R9
+     - About 950 signals cross the spine just west of its midpoint, where the tap-store row blocks M4.
+     - medium
+     - Spine height 58 um, die about 414 x 207 um, redone from the first synthesis.
+     - global route of the top with no overflow and its congestion map in ``runs/``
+   * - R10
+     - The top's registers add up to about 10,700 flops, so the top is about 22,000 cells, not 16,000.
+     - medium
+     - The plan states the larger count, and the first synthesis measures it.
+     - cell counts of both levels at the first synthesis in ``runs/``
+   * - L1
+     - A tap from 8160 to 8191 wrapped to -128 when rounded to 8 bits.
+     - low
+     - Saturate after rounding.
+     - model unit test; bench run ``deactivate``, which drives a tap to full scale
+   * - L2
+     - A lone last block never left, so odd block counts read short.
+     - low
+     - A lone block ahead of a deactivating packet is discarded, and the workload sends even counts.
+     - bench run ``deactivate``
+   * - L3
+     - Deactivation left blocks in the ring for the next activation.
+     - low
+     - With in-band configuration the ring drains in order.
+     - bench run ``deactivate``
+   * - L4
+     - The middle column taps also carried the spine's loads, which upset the 20 ps window.
+     - low
+     - The spine's registers hang from their own branch.
+     - clock report, gate arrivals (planned with the clock tree)
+   * - L5
+     - Every macro has all its pins on one edge.
+     - low
+     - Tap-store macros stand in back-to-back pairs with pin channels.
+     - floorplan check ``flow/check_floorplan``
+   * - L6
+     - The tree and repair add 8 to 24% of cell area on this kit, not 10%.
+     - low
+     - The outline derivation takes 20%.
+     - placement records in ``runs/``
+   * - L7
+     - The first accepted cycle after a reset is a window of one or two cycles.
+     - low
+     - The interface document states the window, and the bench sends in the first cycle after it.
+     - bench runs ``eq_reset``, ``ch_reset``
+   * - S1
+     - At a 45 degree polarization rotation both outputs can converge to the same polarization under CMA, and
+       DD keeps them there.
+     - high
+     - In CMA mode only the x-output taps adapt, and the y-output taps are written as their orthogonal
+       counterpart. All four paths adapt freely in DD.
+     - model test ``model/tests/test_orthogonal.py``; bench run ``rotation``
+   * - S2
+     - A live settings change behind an odd number of blocks discarded the lone block, so four symbols were lost
+       and later data came out shifted.
+     - high
+     - A lone block is discarded only ahead of a deactivating packet. Otherwise the packet is applied and the
+       block is kept and paired with the next block.
+     - bench run ``bringup``; model test of the held block
+   * - S3
+     - A ``ch_rst_n`` assertion reached running ``eq_clk`` logic asynchronously, so the pointers caught the reset on
+       different edges and a stale visit could be issued.
+     - high
+     - Each domain learns of the other's reset only through synchronizers, and pointers are cleared only while
+       both sides are in ring reset.
+     - bench runs ``ch_reset`` and ``overlap``; the crossing check of sign-off
