@@ -128,7 +128,7 @@ visit's mode:
 
 * CMA: ``r = yi^2 + yq^2``, ``d = R2 - r``, ``e = (yi * d, yq * d)``, with R2 = 512 for QPSK and 845 for
   16QAM. 512 is the squared modulus of the QPSK points (+-16, +-16), and 845 is
-  round(64 x E|a|^4 / E|a|^2) for 16QAM points at +-8 and +-24.
+  round(64 x ``E|a|^4 / E|a|^2``) for 16QAM points at +-8 and +-24.
 * DD: ``e = (dec(yi) - yi, dec(yq) - yq)``. For QPSK ``dec(v)`` is 16 for v >= 0 and -16 otherwise. For
   16QAM it is -24 for v < -16, -8 for -16 <= v < 0, 8 for 0 <= v < 16, and 24 for v >= 16.
 
@@ -136,7 +136,7 @@ Each error component ``e`` is then rounded down to a power of two and sent as a 
 ``{sign, exponent}``:
 
 * e = 0 gives sign 0, exponent 0 (the value zero);
-* otherwise sign = 1 when e < 0, and exponent = floor(log2 |e|) + 1, from 1 to 20. The code stands for
+* otherwise sign = 1 when e < 0, and exponent = ``floor(log2(abs(e))) + 1``, from 1 to 20. The code stands for
   sign x 2^(exponent - 1).
 
 For example e = -5 gives sign 1, exponent 3, standing for -4, and e = 1 gives exponent 1, standing for 1.
@@ -491,8 +491,283 @@ store, tap feed, update engine, symbol collect, regional gates). The visit descr
      - 1
      - synchronized ``eq_clk`` reset, active high
 
-Floorplan, power and test
--------------------------
+Floorplan
+---------
 
-The floorplan, power grid, clock trunk and scan sections are given in the plan's derivation and are completed
-with the figures of the first synthesis.
+The bank is a 2:1 rectangle. Four lanes stand in a row north of the spine and four in a row south of it.
+The rows are flush with the die's north and south edges, and the outer lanes are flush with its west and
+east edges. The channels between neighbouring lanes are at most 12 um wide, and 10 um is planned. The spine
+runs the full width between the two rows and holds, from west to east:
+
+* the west pins and the ingress
+* the three staging macros
+* the sample feed
+* the ten tap-store macros in back-to-back pairs, centred on the midpoint
+* the update engine
+* the symbol collect and the ``cr_`` pins at the east edge
+
+Columns are counted from the west, so lanes 0 and 1 stand at the west edge. North lanes (even ``l``) are placed
+R0 and south lanes (odd ``l``) MX, so the pin edge of every lane faces the spine. Lanes route on M1 to M6 and
+have all their pins on that one edge, on M5. The top routes on M1 to M7. Every third M7 track over the whole die
+is reserved for the other banks' sample buses, which cross the bank from north to south. The floorplan script
+blocks these tracks, so M7 carries only single minimum-width wires between them. These are the vertical hops of
+the broadcast and the supply landing pads, and nothing wide.
+
+Macros are placed by script, on track, with their pins toward the logic that uses them. Every macro has all its
+signal pins on one edge, on M4. The staging macros stand side by side in the west part of the spine with their
+pin edges to the east, where the sample feed reads them. The tap-store macros form one row at the midpoint, so
+that the broadcast to the four columns is symmetric. Each pair is an R0 macro, pins to the west, and an MY
+macro, pins to the east, placed back to back. Between pairs there is a pin channel wide enough for about five
+hold buffers on each input.
+
+Outline
+~~~~~~~
+
+The outline is derived from the planned cell counts. The derivation is redone with the cell area of the first
+synthesis, and its figures then replace the planned ones below.
+
+A lane of 24,000 cells at about 0.15 um2 a cell has 3,600 um2 of cells. On this kit the clock tree and timing
+repair add 8 to 24% of cell area, and we take 20%, which gives 4,320 um2. At 60% utilization the lane core
+is 4,320 / 0.6 = 7,200 um2.
+
+With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channels of 10 um, the die is
+``4w + 30`` wide and ``2h + h_s`` high, and the 2:1 ratio gives
+
+.. code-block:: text
+
+   4w + 30 = 2(2h + h_s)
+
+The spine height is set by its wiring. The worst cut across the spine is just west of the midpoint. About 950
+signals pass it: the samples for the two east columns, the update engine's window, the half-set going west, and
+the errors and symbols of the two west columns. The east-west layers are M2, M4 and
+M6. M2 is left to local wiring, and the tap-store row blocks M4 over its 16.8 um height. With ``h_s`` = 58 um,
+M4 has (58 - 16.8) / 0.048 = about 858 tracks beside the row, and M6 has 58 / 0.064 = about 906 tracks, of which
+the supply straps take about 15%, leaving about 770. The 950 signals then fill 950 / (858 + 770) = about 58% of
+these tracks. The rest is left to the spine's own wiring and to the escape of the tap-store macros' 900 data
+pins, which use the same layers. So we start at ``h_s`` = 58 um.
+
+With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 7,200:
+
+.. code-block:: text
+
+   h^2 + 21.5 h - 7200 = 0
+   h = (-21.5 + sqrt(21.5^2 + 4 x 7200)) / 2 = (-21.5 + 171.1) / 2 = 74.8 um
+   w = 74.8 + 21.5 = 96.3 um
+
+We round ``w`` to 96 um. The die is then 4 x 96 + 30 = 414 um wide and 207 um high, and
+``h`` = (207 - 58) / 2 = 74.5 um. The lane core of 96 x 74.5 = 7,152 um2 is within 1% of the 7,200 um2 wanted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned value
+   * - die
+     - 414 x 207 um
+   * - lane
+     - 96 x 74.5 um, rows and tracks snapped by the floorplan script
+   * - channels between lanes
+     - 10 um (at most 12 um)
+   * - spine
+     - 58 um high, from y = 74.5 to y = 132.5 um
+   * - lane column ``c`` (0 to 3)
+     - x from 106c to 106c + 96 um
+   * - north lanes (0, 2, 4, 6)
+     - R0, y from 132.5 to 207 um
+   * - south lanes (1, 3, 5, 7)
+     - MX, y from 0 to 74.5 um
+   * - lane utilization
+     - 60%
+
+Clock trunk and insertion budget
+--------------------------------
+
+``eq_clk`` enters on the west edge at the spine's centre line and passes the root clock mux. From there the
+trunk is built by script, with placed buffers and routed wires, and not by the tree builder. It runs east along
+the spine on M6, with M5 drops to its buffers, under a double-width and double-spacing rule. At the midpoint it
+splits as a balanced H. Each arm of about 106 um ends between two columns and splits again into two branches of
+about 53 um, one to each column tap. Equal wire lengths and equal buffer stages keep the four taps alike. Each
+column tap feeds the regional gates of the north and the south lane of its column, and nothing else. M7 cannot
+carry the trunk, because only single minimum-width wires fit between its reserved tracks.
+
+The spine registers hang from a separate branch that leaves the trunk at the midpoint. The tree builder makes
+this branch, balanced to the lanes' flop latency, so that a spine register and the lane register that it talks
+to see a similar clock. The SRAM clock pins are disconnected before the tree is built and hung on this branch
+afterwards. Keeping these loads off the column taps leaves each tap with exactly its two gates.
+
+The insertion budget at SS, for the clock path from the ``eq_clk`` pin to a lane flop, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - trunk to gate input, root clock mux included
+     - 260 ps
+   * - regional gate
+     - 50 ps
+   * - lane pin to flop
+     - 250 ps
+   * - margin
+     - 40 ps
+   * - total, the limit for any flop or SRAM
+     - 600 ps
+
+Spine registers and SRAMs are held to the same 600 ps. Skew must stay within 100 ps across the block and
+within 80 ps inside a lane. The trunk arrivals at the eight regional gates must lie within a 20 ps window, so
+that the lanes time alike against the spine. The project's clock report measures insertion, skew and the gate
+arrivals at SS and FF, and its figures replace the budget above.
+
+Each regional gate's enable register sits beside the gate on the spine register branch, so its clock arrives
+at about the lane flops' latency, about 560 ps, while the gate's clock input sees about 260 ps. The gating check
+on the one wire from the register to the gate therefore loses about 300 ps of the 888.8 ps period, which leaves
+about 590 ps. The register's clock-to-output time, the gate's setup time and the 27 ps uncertainty take less
+than 100 ps of that, so about 500 ps remain for a wire of a few micrometres. The same offset makes the gate's
+hold check easy, because the new enable arrives while the gate's clock is high and its latch is closed.
+
+``ch_clk`` serves only the ingress, the ring write side and the staging write ports, all in the west part of the
+spine. It has its own small tree from its root clock mux and never reaches a lane.
+
+A clock mux wrapper at the root of each domain selects ``scan_clk`` when ``scan_mode`` is 1. ``scan_mode``
+changes only while both clocks are stopped. In shift, every clock gate is held open by its test enable,
+which is ``scan_en``.
+
+Power grid and IR drop
+----------------------
+
+Each lane has M1 and M2 rails along its rows and M5 and M6 straps. Its supply pins are its M6 straps. The top
+has the same rails and straps in the spine and the channels, and the macros' M4 supply pins connect to the
+M5 straps. Above that, the bank's supply pins are short minimum-width M7 landing pads on free tracks, in a
+regular array over the M6 straps. Each pad lies where one of the chip's M8 straps will cross and drops through
+V6 into an M6 strap of its own net, in the spine or in a lane. The pad pitch is given in the integration notes.
+The drop analysis feeds the grid at these pads only.
+
+The static drop limit of 3% is shared between the two levels, because their drops add. A lane cell sees the
+top's drop at the lane's M6 pins plus the lane's own drop from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - lane, from its M6 pins
+     - 1.0%
+     - 6.3 mV
+   * - top, from the M7 pads to every lane pin and spine cell
+     - 2.0%
+     - 12.6 mV
+   * - in all
+     - 3.0%
+     - 18.9 mV
+
+Drop is analysed at SS with the standard-cell power of the workload and the following budget for the macros,
+which sit in the spine and so load only the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Power in all
+   * - ``fakeregfile_32x46`` (tap store)
+     - 10
+     - 1.2 mW
+     - 12.0 mW
+   * - ``fakeregfile_64x64`` (staging store)
+     - 3
+     - 1.8 mW
+     - 5.4 mW
+   * - bank
+     - 13
+     -
+     - 17.4 mW
+
+The macros draw 17.4 / 0.63 = about 27.6 mA in all.
+
+Idle power
+----------
+
+With every subcarrier inactive, the standard-cell power must be at most 15% of the power at full load. With
+the mask clear the rings stay empty and no slot runs. The regional gates stay shut, so the lanes' clocks stop
+at the gates, and the SRAMs are not enabled. The spine's large register groups (the tap hold, the windows, the
+history and the column registers) sit behind their own clock gates. The ingress still runs, since it registers
+the pins on every ``ch_clk`` cycle and drops the blocks of inactive subcarriers. The trunk, the spine register
+branch and the small control registers also keep running.
+
+Both figures come from the same routed netlist at SS. The full-load figure uses the activity of the bench run
+``workload`` and the idle figure that of the bench run ``idle``. The project's own script forms the ratio from
+the standard cells only, without macro power.
+
+Test
+----
+
+Every register but the reset synchronizers is scanned. Each lane has four chains and the spine has four, 36 in
+all. Chain ``4*l + c`` is chain ``c`` of lane ``l``, and chains 32 to 35 are the spine's. Chain ``n`` runs from
+``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. A lane's chains pass through its pins on
+the spine-facing edge.
+
+The flow has no scan insertion step that we can use, because the kit's flop that synthesis maps to has no scan
+twin among the cells that the flow allows (the kit's scan flops are excluded). Our own script therefore swaps a
+scan flop in for every register after placement and stitches the chains by location. Each chain stays in one
+clock domain and one branch of the trunk, or has a lockup latch where it leaves one. In the spine this happens
+once, where the ``ch_clk`` registers at the head of a chain give way to ``eq_clk`` registers. No chain ends on a
+synchronizer's first stage, so a value that such a stage captures from the other domain passes at least one more
+flop before it reaches ``scan_out``.
+
+A scan shift simulation on the scan-inserted netlists of both levels shifts a pattern through every chain and
+checks each chain's length and contents at ``scan_out``. It is one of the project's own checks.
+
+Sizing
+------
+
+The lanes are planned at 24,000 cells each. The top's own registers add up to about 10,700 flops. The largest
+part is the update engine's hold of the taps. The tap store delivers 448 bits of 14-bit taps every cycle, and
+the engine keeps each for 11 cycles until the chosen lane's error returns, which is 448 x 11 = 4,928 flops. So
+we expect about 22,000 cells at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+   * - lane, each
+     - 24,000
+   * - eight lanes
+     - 192,000
+   * - top (spine)
+     - about 22,000
+   * - bank
+     - about 214,000
+
+These are planned figures. Cells are counted at the first synthesis, and the measured counts replace them here
+and in the outline derivation. If a lane is far from 24,000 cells, ``TAPS`` is set within 6 to 10 to come
+nearest. The lane's MACs, the half-set and the tap store follow it, and throughput does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Complex MACs per path per cycle
+     - Half-set (14-bit taps)
+     - ``tap_coef`` width
+     - Tap-store macros
+   * - 6
+     - 3
+     - 336 bits
+     - 192
+     - 8
+   * - 8
+     - 4
+     - 448 bits
+     - 256
+     - 10
+   * - 10
+     - 5
+     - 560 bits
+     - 320
+     - 13
+
+The number of tap-store macros is ceil(56 x ``TAPS`` / 46). If the count is still off with ``TAPS`` set, the
+planned size is corrected. Nothing is padded and no function is cut.

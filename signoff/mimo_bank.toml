@@ -1,0 +1,37 @@
+# Bank top: spine with the thirteen SRAMs, eight placed lanes
+include = "signoff/mimo_bank.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/mimo_bank/synth.v"
+odb = "build/flow/mimo_bank/final.odb"
+gds = "build/flow/mimo_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mimo_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mimo_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "mimo_lane"
+lef = "build/flow/mimo_lane/views/mimo_lane.lef"
+gds = "build/flow/mimo_lane/final.gds"
+lib = { slow = "build/flow/mimo_lane/views/mimo_lane_SS.lib", fast = "build/flow/mimo_lane/views/mimo_lane_FF.lib", typical = "build/flow/mimo_lane/views/mimo_lane_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement by the flow's own script"

@@ -1,0 +1,23 @@
+# Lane partition: hardened once, placed eight times in mimo_bank
+include = "signoff/mimo_lane.limits.toml"
+design = "designs/mimo_lane.json"
+patience = 3
+
+[files]
+synth = "build/flow/mimo_lane/synth.v"
+odb = "build/flow/mimo_lane/final.odb"
+gds = "build/flow/mimo_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mimo_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mimo_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement by the flow's own script"
