@@ -128,7 +128,7 @@ visit's mode:
 
 * CMA: ``r = yi^2 + yq^2``, ``d = R2 - r``, ``e = (yi * d, yq * d)``, with R2 = 512 for QPSK and 845 for
   16QAM. 512 is the squared modulus of the QPSK points (+-16, +-16), and 845 is
-  round(64 x ``E|a|^4 / E|a|^2``) for 16QAM points at +-8 and +-24.
+  ``E|a|^4 / E|a|^2`` = 844.8, rounded, for 16QAM points at +-8 and +-24.
 * DD: ``e = (dec(yi) - yi, dec(yq) - yq)``. For QPSK ``dec(v)`` is 16 for v >= 0 and -16 otherwise. For
   16QAM it is -24 for v < -16, -8 for -16 <= v < 0, 8 for 0 <= v < 16, and 24 for v >= 16.
 
@@ -136,7 +136,7 @@ Each error component ``e`` is then rounded down to a power of two and sent as a 
 ``{sign, exponent}``:
 
 * e = 0 gives sign 0, exponent 0 (the value zero);
-* otherwise sign = 1 when e < 0, and exponent = ``floor(log2(abs(e))) + 1``, from 1 to 20. The code stands for
+* otherwise sign = 1 when e < 0, and exponent = ``floor(log2(abs(e))) + 1``, from 1 to 19. The code stands for
   sign x 2^(exponent - 1).
 
 For example e = -5 gives sign 1, exponent 3, standing for -4, and e = 1 gives exponent 1, standing for 1.
@@ -246,7 +246,7 @@ Scheduler
 A wheel counter runs through 16 cycles. Slot ``s`` covers wheel cycles ``2s`` and ``2s+1``, and is the slot in
 which a visit of subcarrier ``s`` reads its tap half-sets. Every slot looks at its ring whether the
 subcarrier is active or not. Let ``h`` be the entry at the read pointer and ``e`` the entry at
-``rptr + 1 + skip``, where ``skip`` (per subcarrier, 0 to 6) counts packets behind a held block that have
+``rptr + 1 + skip``, where ``skip`` (per subcarrier, 0 to 7) counts packets behind a held block that have
 already been applied. The slot's decision, three cycles ahead of its tap read, is the first row that applies:
 
 .. list-table::
@@ -264,9 +264,12 @@ already been applied. The slot's decision, three cycles ahead of its tap read, i
    * - ``h`` is a block, subcarrier inactive
      - discard ``h``
      - +1
-   * - ``h`` is a block, ``e`` not yet written
+   * - ``h`` is a block, ``e`` not yet written, ring not full
      - idle (the block is held)
      - unchanged
+   * - ``h`` is a block, ``e`` not yet written, ring full
+     - discard ``h``; skip := 0
+     - to the entry ``e``
    * - ``h`` is a block, ``e`` is a block
      - visit with ``h`` and ``e``; skip := 0
      - to the entry after ``e``
@@ -277,7 +280,9 @@ already been applied. The slot's decision, three cycles ahead of its tap read, i
      - apply ``e``, keep ``h``; skip := skip + 1
      - unchanged
 
-So a lone block ahead of a packet is discarded only when the packet deactivates the subcarrier. Otherwise
+So a lone block ahead of a packet is discarded only when the packet deactivates the subcarrier, or when seven
+packets behind it fill the ring, which would otherwise stall the ring for good because nothing more can be
+written. Otherwise
 the packet is applied in its slot, the block waits, and it is paired with the next block. The visit that
 uses the pair runs with the new settings, and no samples are lost. Entries that have been applied behind a
 held block still count as occupied until the visit moves the read pointer past them.

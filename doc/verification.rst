@@ -27,7 +27,7 @@ full-width word.
      - 224 bits (56 hex digits)
      - gap[15:0], phase[7:0], tag[7:0], data[191:0]
    * - ``expected.hex``
-     - 240 bits (60 hex digits)
+     - 248 bits (62 hex digits)
      - flags[7:0], phase[7:0], tag[7:0], data[223:0]
 
 ``gap`` is the number of ``ch_clk`` cycles with ``ch_valid`` low that the bench drives before the transfer.
