@@ -253,6 +253,6 @@ Within the window either can happen.
    * - Reset
      - Window
    * - ``ch_rst_n`` alone
-     - to be stated with the control RTL
+     - edges 11 to 12
    * - ``eq_rst_n`` alone
-     - to be stated with the control RTL
+     - edges 11 to 14

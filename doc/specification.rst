@@ -212,7 +212,10 @@ Staging store and rings
 
 Each subcarrier has an eight-entry ring in the staging store, at rows ``{s, slot[2:0]}``. The write pointer
 (ingress, ``ch_clk``) and the read pointer (scheduler, ``eq_clk``) are 4-bit counters whose top bit marks the
-wrap. Each crosses to the other domain as a Gray code through a two-stage synchronizer. The occupancy seen by
+wrap. Each crosses to the other domain as a Gray code through a two-stage synchronizer. A Gray code is safe only
+when it moves one step per cycle, and a visit moves the read pointer by two or more entries at once. So each
+ring has a second copy of its read pointer that follows the real one by one entry per ``eq_clk`` cycle, and only
+that copy crosses. The ch side then sees freed entries up to 8 cycles late, which the 8-entry rings absorb. The occupancy seen by
 the writer is ``wptr - rptr_sync``, and the ring is full at 8. The reader sees ``wptr_sync - rptr``.
 
 Beside the macros, two flag flops per row are written on ``ch_clk`` with the row: ``config`` (the entry is a
@@ -246,7 +249,7 @@ Scheduler
 A wheel counter runs through 16 cycles. Slot ``s`` covers wheel cycles ``2s`` and ``2s+1``, and is the slot in
 which a visit of subcarrier ``s`` reads its tap half-sets. Every slot looks at its ring whether the
 subcarrier is active or not. Let ``h`` be the entry at the read pointer and ``e`` the entry at
-``rptr + 1 + skip``, where ``skip`` (per subcarrier, 0 to 7) counts packets behind a held block that have
+``rptr + 1 + skip``, where ``skip`` (per subcarrier, 0 to 6) counts packets behind a held block that have
 already been applied. The slot's decision, three cycles ahead of its tap read, is the first row that applies:
 
 .. list-table::
@@ -264,25 +267,25 @@ already been applied. The slot's decision, three cycles ahead of its tap read, i
    * - ``h`` is a block, subcarrier inactive
      - discard ``h``
      - +1
-   * - ``h`` is a block, ``e`` not yet written, ring not full
+   * - ``h`` is a block, ``e`` not yet written
      - idle (the block is held)
      - unchanged
-   * - ``h`` is a block, ``e`` not yet written, ring full
-     - discard ``h``; skip := 0
-     - to the entry ``e``
    * - ``h`` is a block, ``e`` is a block
      - visit with ``h`` and ``e``; skip := 0
      - to the entry after ``e``
    * - ``h`` is a block, ``e`` is a packet with active = 0
      - discard ``h`` and apply ``e``; skip := 0
      - to the entry after ``e``
+   * - ``h`` is a block, ``e`` is a packet with active = 1, skip = 6
+     - discard ``h`` and apply ``e``; skip := 0
+     - to the entry after ``e``
    * - ``h`` is a block, ``e`` is a packet with active = 1
      - apply ``e``, keep ``h``; skip := skip + 1
      - unchanged
 
-So a lone block ahead of a packet is discarded only when the packet deactivates the subcarrier, or when seven
-packets behind it fill the ring, which would otherwise stall the ring for good because nothing more can be
-written. Otherwise
+So a lone block ahead of a packet is discarded only when the packet deactivates the subcarrier, or when it is
+the seventh packet behind the block. Seven packets and the block fill the ring, and nothing more could be
+written to pair the block with, so the ring would stall for good. Otherwise
 the packet is applied in its slot, the block waits, and it is paired with the next block. The visit that
 uses the pair runs with the new settings, and no samples are lost. Entries that have been applied behind a
 held block still count as occupied until the visit moves the read pointer past them.

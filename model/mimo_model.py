@@ -8,8 +8,7 @@ HISTORY = TAPS - 2
 WINDOW = 16 + HISTORY
 LANES = 8
 SUBCARRIERS = 8
-SKIP_LIMIT = 7
-RING_DEPTH = 8
+SKIP_LIMIT = 6
 PATHS = ("xx", "xy", "yx", "yy")
 
 TAP_BITS = 14
@@ -268,13 +267,11 @@ def decide(ring, rptr, skip, active):
         return ("discard", rptr)
     e_index = rptr + 1 + skip
     if e_index >= len(ring):
-        if len(ring) - rptr >= RING_DEPTH:
-            return ("discard_held", e_index)
         return ("hold", None)
     e = ring[e_index]
     if not e.packet:
         return ("visit", e_index)
-    if not e.settings.active:
+    if not e.settings.active or skip == SKIP_LIMIT:
         return ("discard_apply", e_index)
     return ("apply_keep", e_index)
 
@@ -346,9 +343,6 @@ class Bank:
                 sc.rptr = index + 1
             elif action == "discard":
                 sc.rptr = index + 1
-            elif action == "discard_held":
-                sc.skip = 0
-                sc.rptr = index
             elif action == "visit":
                 outputs.append(self.visit(sc, sc.ring[sc.rptr], sc.ring[index]))
                 sc.skip = 0
