@@ -338,23 +338,34 @@ at the end of cycle n is seen in cycle n + 1.
      - column return registers take ``sym_`` and ``err_`` on the spine's schedule
    * - 11
      - spine
-     - chosen lane's error selected; ``cr_`` output register loaded (``cr_valid`` high in cycle 12)
+     - chosen lane's error selected and the shift amounts of every path formed; ``cr_`` output register loaded
+       (``cr_valid`` high in cycle 12)
    * - 12
      - update engine
-     - all new taps, both halves, both outputs
-   * - 13, 14
+     - new taps of half B, every path from its own output's error
+   * - 13
+     - update engine
+     - new taps of half A, every path from its own output's error
+   * - 14
      - tap store
-     - half A, half B written to bank !p; p flips
+     - half A written to bank !p
+   * - 15
+     - tap store
+     - half B written to bank !p; p flips
    * - 16
      - tap store
      - the subcarrier's next visit reads bank !p
 
-The write-back of half B ends 15 cycles after the read that starts the visit, within the 16-cycle budget,
-and one cycle is spare. The broadcast (cycles 1 to 4) and the return (cycles 9 to 11) gain no stages: a path
-that fails timing there is fixed by placement or logic. An assertion in the update engine holds the latency.
+The write-back of half B ends 16 cycles after the read that starts the visit, which is the budget. The two cycles
+that the plan kept spare are spent on one tap updater that serves half B and then half A, in place of two
+that would serve both halves at once. That halves the largest logic group of the spine. Half B goes first
+because in CMA mode the y-output taps of half A are the counterpart of new x-output taps of half B. The
+counterpart is formed between the update registers and the macro pins, in the write cycle. The broadcast
+(cycles 1 to 4) and the return (cycles 9 to 11) gain no stages: a path that fails timing there is fixed by
+placement or logic. An assertion in the update engine holds the latency.
 
-No tap-store row is read and written in the same cycle: a write in cycle 13 or 14 of subcarrier ``s``'s visit
-meets reads of other subcarriers only. No staging row is read and written in the same cycle either, because the
+No tap-store row is read and written in the same cycle: a write in cycle 14 or 15 of subcarrier ``s``'s visit
+meets reads of other subcarriers only, since the subcarrier's own next read is in cycle 16. No staging row is read and written in the same cycle either, because the
 eq side reads only rows behind its synchronized write pointer and the ch side writes only free rows.
 
 Lanes

@@ -2,7 +2,7 @@
 
 from collections import namedtuple
 
-TAPS = 8
+TAPS = 6
 CENTRE = TAPS // 2
 HISTORY = TAPS - 2
 WINDOW = 16 + HISTORY

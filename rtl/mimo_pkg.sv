@@ -1,7 +1,7 @@
 // Bank-wide sizes
 package mimo_pkg;
 
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
   localparam int HALF_TAPS = TAPS / 2;
   localparam int PATHS = 4;
   localparam int LANES = 8;
