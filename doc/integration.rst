@@ -2,11 +2,12 @@ Bindura-MIMO integration notes
 ==============================
 
 Bindura-MIMO is one polarization demultiplexing equalizer bank, and the chip carries four of them. Each bank is
-a hard block of about 414 x 207 um. That is the planned outline, and the LEF gives the one that follows from the
-first synthesis. The block contains eight copies of the lane block ``mimo_lane`` and thirteen SRAM macros. It
-takes the channelizer's stream on the west edge and gives the carrier recovery its symbols on the east edge. The
-function, the ports and the reset behaviour are in the specification and the interface document. These notes
-give what the chip needs to place, supply, clock and time the block.
+a hard block of 401.76 x 200.88 um. That is the outline that the flow builds from the lane's first synthesis,
+and the LEF gives the final one. The block contains eight copies of the lane block ``mimo_lane`` and eleven SRAM
+macros, three ``fakeregfile_64x64`` and eight ``fakeregfile_32x46``. It takes the channelizer's stream on the
+west edge and gives the carrier recovery its symbols on the east edge. The function, the ports and the reset
+behaviour are in the specification and the interface document. These notes give what the chip needs to place,
+supply, clock and time the block.
 
 Hand-off views
 --------------
@@ -27,7 +28,8 @@ Hand-off views
      - outline, pins and M7 landing pads, obstructions on M1 to M6 and on M7 beside the reserved tracks
    * - LEF, lane
      - ``build/flow/mimo_lane/views/mimo_lane.lef``
-     - for the chip's own checks of the bank's inside
+     - for the chip's own checks of the bank's inside. The lane's pins are listed in the specification, with
+       ``tap_coef`` of 192 bits and ``smp_x`` and ``smp_y`` of 36 bits each
    * - Liberty
      - ``build/flow/LEVEL/views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one per corner and level, each written from its own corner
@@ -70,7 +72,7 @@ Pins and layers
 ---------------
 
 The lanes fill the west and east edges above and below the spine, so every signal pin lies within the spine's
-span of its edge (y from 74.5 to 132.5 um in the planned outline). The LEF gives each pin's position.
+span of its edge (y from 71.28 to 129.6 um in the outline above). The LEF gives each pin's position.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +265,9 @@ add. The chip's own drop, from its bumps down to the block's M7 pads, comes on t
      - 1.0%
      - 6.3 mV
 
-The analysis uses the workload's standard-cell power and a macro budget of 1.2 mW for each of the ten
-``fakeregfile_32x46`` and 1.8 mW for each of the three ``fakeregfile_64x64``, 17.4 mW in all.
+The analysis uses the workload's standard-cell power and a macro budget of 1.2 mW for each of the eight
+``fakeregfile_32x46`` and 1.8 mW for each of the three ``fakeregfile_64x64``, 8 x 1.2 + 3 x 1.8 = 15.0 mW in
+all.
 
 SRAM timing
 -----------

@@ -5,11 +5,13 @@ Bindura-MIMO is one bank of the OLT receiver's polarization demultiplexing equal
 fractionally spaced butterfly for each of eight 500 MBd subcarriers and equalizes four dual-polarization
 symbols per ``eq_clk`` cycle, which is 4.5 GBd against the 4.0 GBd that the channelizer delivers. The
 chip carries four such banks. The bank is built in ASAP7 as two levels: ``mimo_lane``, hardened once and
-placed eight times, and the top ``mimo_bank``, whose spine holds the thirteen SRAMs, the scheduler, the
+placed eight times, and the top ``mimo_bank``, whose spine holds the eleven SRAMs, the scheduler, the
 update engine and the clock trunk.
 
-``TAPS`` (taps per path, even, 6 to 10) is the one sizing parameter. It is 8 in this design, and every
-number below is given for 8 unless a formula is shown.
+``TAPS`` (taps per path, even, 6 to 10) is the one sizing parameter. It is 6 in this design. The plan
+started from 8, but the first synthesis put a lane at 33,793 cells with 8 taps and at 26,393 cells with 6,
+against the 24,000 planned, and 6 came nearest. Where a number depends on ``TAPS``, the text gives its
+formula and the value for 6.
 
 Units and data flow
 -------------------
@@ -42,16 +44,16 @@ next visit. The eight symbols of a visit leave on the east edge.
      - 16-cycle wheel of eight two-cycle slots, ring head decisions, per-subcarrier settings and counters
    * - sample feed
      - ``eq_clk``
-     - window of 22 samples per polarization per visit, history per subcarrier, column slices
+     - window of 20 samples per polarization per visit, history per subcarrier, column slices
    * - tap store
      - ``eq_clk``
-     - ten ``fakeregfile_32x46``, 460 bits per row (448 used), ping-pong banks per subcarrier
+     - eight ``fakeregfile_32x46``, 368 bits per row (336 used), ping-pong banks per subcarrier
    * - tap feed
      - ``eq_clk``
      - rounding to 8-bit coefficients and broadcast through four column registers
    * - lane (x8)
      - gated ``eq_clk`` branch
-     - four paths of 2x2 butterfly, four complex MACs per path per cycle, error and its power-of-two rounding
+     - four paths of 2x2 butterfly, three complex MACs per path per cycle, error and its power-of-two rounding
    * - update engine
      - ``eq_clk``
      - holds the visit's 14-bit taps and window, forms the new taps from the chosen lane's error
@@ -94,14 +96,16 @@ The visit
 ---------
 
 A visit of subcarrier ``s`` takes two data blocks, ``b1`` (older) and ``b2``, 16 new samples per
-polarization, ``n[0..15] = b1[0..7], b2[0..7]``. The window of a visit is 22 samples per polarization:
+polarization, ``n[0..15] = b1[0..7], b2[0..7]``. The window of a visit is ``TAPS - 2 + 16`` = 20 samples
+per polarization:
 
-* ``w[0..5]`` is ``n[10..15]`` of the subcarrier's previous visit (the history), or zero for the first
-  visit after the subcarrier was activated;
-* ``w[6..21] = n[0..15]``.
+* ``w[0..3]`` is ``n[12..15]`` of the subcarrier's previous visit (the history of ``TAPS - 2`` = 4
+  samples), or zero for the first visit after the subcarrier was activated;
+* ``w[4..19] = n[0..15]``.
 
-Lane ``k`` (0 to 7) computes symbol ``k`` of the visit from ``w[2k .. 2k+7]``. With the four paths
-xx, xy, yx and yy, whose 8-bit coefficients are ``c_p[j]`` for tap ``j`` = 0 to 7:
+Lane ``k`` (0 to 7) computes symbol ``k`` of the visit from ``w[2k .. 2k+TAPS-1]``, which is
+``w[2k .. 2k+5]``. With the four paths xx, xy, yx and yy, whose 8-bit coefficients are ``c_p[j]`` for tap
+``j`` = 0 to ``TAPS - 1`` (0 to 5):
 
 .. code-block:: text
 
@@ -110,9 +114,10 @@ xx, xy, yx and yy, whose 8-bit coefficients are ``c_p[j]`` for tap ``j`` = 0 to 
    sym_x = sat_7((acc_x + 32) >>> 6)      per component
    sym_y = sat_7((acc_y + 32) >>> 6)
 
-The complex product is (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The accumulator needs 19 bits. The
-half-set A holds taps 0 to 3 of every path, and half-set B taps 4 to 7; the lane sums half A, which it
-gets in the first cycle of the visit, and half B, which it gets in the second.
+The complex product is (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The accumulator has
+8 + 6 + 2 + ceil(log2(``TAPS``)) = 19 bits, so every sum is exact. Half-set A holds taps 0 to
+``TAPS/2 - 1`` of every path (0 to 2), and half-set B taps ``TAPS/2`` to ``TAPS - 1`` (3 to 5). The lane sums
+half A, which it gets in the first cycle of the visit, and half B, which it gets in the second.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -146,9 +151,9 @@ Tap update
 ~~~~~~~~~~
 
 The update engine takes the error of one lane per visit, lane ``k = visit_count mod 8``. With that lane's
-window samples ``v = u[2k+j]`` (u is wx for paths xx and yx, wy for paths xy and yy) and the error
-``E = (Ei, Eq)`` of the path's output polarization (x for xx and xy, y for yx and yy), the step is
-``mu`` = the CMA step exponent in CMA mode and the DD step exponent in DD mode. Define, for a sample
+window samples ``v = u[2k+j]`` for j = 0 to ``TAPS - 1`` (u is wx for paths xx and yx, wy for paths xy and
+yy) and the error ``E = (Ei, Eq)`` of the path's output polarization (x for xx and xy, y for yx and yy), the
+step is ``mu`` = the CMA step exponent in CMA mode and the DD step exponent in DD mode. Define, for a sample
 component ``a``, an error code ``(sign, exponent)`` and an extra negation ``n``:
 
 .. code-block:: text
@@ -168,7 +173,8 @@ on a right shift changes nothing, because a 7-bit value shifted right by 6 is al
 
 In DD mode every path is updated from its own output's error. In CMA mode only the x-output paths (xx and
 xy) adapt, and the y-output taps are written as the orthogonal counterpart of the new x-output taps,
-reflected about the centre tap ``TAPS/2``:
+reflected about the centre tap ``TAPS/2``. With ``TAPS`` = 6, tap ``j`` takes tap 6 - ``j``, so the centre
+tap 3 maps to itself:
 
 .. code-block:: text
 
@@ -183,7 +189,8 @@ same polarization, since CMA rewards either one equally. Once a subcarrier has s
 is held near its own decisions and all four paths adapt freely.
 
 The start value, read in place of the store by the first visit after activation, is the centre spike:
-``xx[TAPS/2] = yy[TAPS/2] = (4096, 0)`` and every other tap zero. Tap ``TAPS/2`` is the first tap of half B.
+``xx[TAPS/2] = yy[TAPS/2] = (4096, 0)`` and every other tap zero. Tap ``TAPS/2`` = 3 is the first tap of
+half B.
 
 Per-subcarrier counters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,14 +379,76 @@ Lanes
 -----
 
 Lane ``l`` sits in column ``l >> 1``, north of the spine for even ``l`` and south for odd ``l``. A column's
-sample slice is ``w[4c .. 4c+9]``. Each lane gets four samples per polarization per cycle: half A uses
-``w[2l .. 2l+3]``, half B uses ``w[2l+4 .. 2l+7]``.
+sample slice is ``w[4c .. 4c+TAPS+1]``, which is ``w[4c .. 4c+7]``. Each lane gets ``TAPS/2`` = 3 samples per
+polarization per cycle: half A uses ``w[2l .. 2l+2]`` and half B uses ``w[2l+3 .. 2l+5]``. The column
+register therefore carries ``TAPS/2 + 2`` = 5 samples per polarization in each cycle, the span of its two
+lanes.
 
 The lane is a pipeline with a fixed latency. Half A is at its pins in cycle t with ``ctl_valid`` = 1 and
 ``ctl_half`` = 0, half B in cycle t + 1 with ``ctl_half`` = 1, and the visit's ``sym_`` and ``err_`` are
 loaded into the output registers at the end of cycle t + 6 and hold until the next visit's results load
 (t = 3 in the table above). The lane has no valid output, so the spine never captures from a lane's valid
 bit.
+
+All lane pins are on the spine-facing edge, on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``eq_clk``
+     - 1
+     - in
+     - the lane's branch from its regional gate
+   * - ``lane_rst_n``
+     - 1
+     - in
+     - synchronous reset from a spine register
+   * - ``tap_coef``
+     - 192
+     - in
+     - the current half-set, 4 x ``TAPS/2`` x 2 x 8 bits. Path ``p`` (0 to 3 for xx, xy, yx, yy) is at
+       ``[48p +: 48]``, tap ``i`` of the half at ``[16i +: 16]`` within its path, I in the lower byte
+   * - ``smp_x``, ``smp_y``
+     - 36 each
+     - in
+     - ``TAPS/2`` samples of the polarization for the current half, sample ``i`` at ``[12i +: 12]``, I in the
+       lower six bits
+   * - ``ctl_valid``
+     - 1
+     - in
+     - a half is at the pins
+   * - ``ctl_half``
+     - 1
+     - in
+     - 0 for half A, 1 for half B
+   * - ``ctl_mode``
+     - 1
+     - in
+     - 0 CMA, 1 DD
+   * - ``ctl_format``
+     - 1
+     - in
+     - 0 QPSK, 1 16QAM
+   * - ``sym_x``, ``sym_y``
+     - 14 each
+     - out
+     - equalized symbol, ``{Q, I}``
+   * - ``err_x``, ``err_y``
+     - 12 each
+     - out
+     - error codes, ``{q_code, i_code}``
+   * - ``scan_en``
+     - 1
+     - in
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - 4 each
+     - in, out
+     - the lane's four chains
 
 Clocks
 ------
@@ -515,13 +584,13 @@ Floorplan
 
 The bank is a 2:1 rectangle. Four lanes stand in a row north of the spine and four in a row south of it.
 The rows are flush with the die's north and south edges, and the outer lanes are flush with its west and
-east edges. The channels between neighbouring lanes are at most 12 um wide, and 10 um is planned. The spine
-runs the full width between the two rows and holds, from west to east:
+east edges. The channels between neighbouring lanes are at most 12 um wide, and the derivation below plans
+10 um. The spine runs the full width between the two rows and holds, from west to east:
 
 * the west pins and the ingress
 * the three staging macros
 * the sample feed
-* the ten tap-store macros in back-to-back pairs, centred on the midpoint
+* the eight tap-store macros in four back-to-back pairs, centred on the midpoint
 * the update engine
 * the symbol collect and the ``cr_`` pins at the east edge
 
@@ -535,19 +604,21 @@ the broadcast and the supply landing pads, and nothing wide.
 Macros are placed by script, on track, with their pins toward the logic that uses them. Every macro has all its
 signal pins on one edge, on M4. The staging macros stand side by side in the west part of the spine with their
 pin edges to the east, where the sample feed reads them. The tap-store macros form one row at the midpoint, so
-that the broadcast to the four columns is symmetric. Each pair is an R0 macro, pins to the west, and an MY
-macro, pins to the east, placed back to back. Between pairs there is a pin channel wide enough for about five
-hold buffers on each input.
+that the broadcast to the four columns is symmetric. Each of the four pairs is an R0 macro, pins to the west,
+and an MY macro, pins to the east, placed back to back. Between pairs there is a pin channel wide enough for
+about five hold buffers on each input.
 
 Outline
 ~~~~~~~
 
-The outline is derived from the planned cell counts. The derivation is redone with the cell area of the first
-synthesis, and its figures then replace the planned ones below.
+The outline is derived from the lane's cell area at the first synthesis, 3,104 um2 at ``TAPS`` = 6. The plan
+had assumed 24,000 cells at about 0.15 um2 a cell, which is 3,600 um2. The measured lane has more cells but
+smaller ones, about 0.118 um2 a cell.
 
-A lane of 24,000 cells at about 0.15 um2 a cell has 3,600 um2 of cells. On this kit the clock tree and timing
-repair add 8 to 24% of cell area, and we take 20%, which gives 4,320 um2. At 60% utilization the lane core
-is 4,320 / 0.6 = 7,200 um2.
+Synthesis maps every register to a plain flop, and the scan script later swaps in the kit's scan flop, which
+is 1.35 um wide in place of 1.08 um. The lane's 1,011 flops therefore grow by 1,011 x 0.27 x 0.27 = about
+74 um2, which gives 3,178 um2. On this kit the clock tree and timing repair add 8 to 24% of cell area, and we
+take 20%, which gives 3,814 um2. At 60% utilization the lane core is 3,814 / 0.6 = about 6,356 um2.
 
 With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channels of 10 um, the die is
 ``4w + 30`` wide and ``2h + h_s`` high, and the 2:1 ratio gives
@@ -556,47 +627,59 @@ With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channel
 
    4w + 30 = 2(2h + h_s)
 
-The spine height is set by its wiring. The worst cut across the spine is just west of the midpoint. About 950
-signals pass it: the samples for the two east columns, the update engine's window, the half-set going west, and
-the errors and symbols of the two west columns. The east-west layers are M2, M4 and
-M6. M2 is left to local wiring, and the tap-store row blocks M4 over its 16.8 um height. With ``h_s`` = 58 um,
-M4 has (58 - 16.8) / 0.048 = about 858 tracks beside the row, and M6 has 58 / 0.064 = about 906 tracks, of which
-the supply straps take about 15%, leaving about 770. The 950 signals then fill 950 / (858 + 770) = about 58% of
-these tracks. The rest is left to the spine's own wiring and to the escape of the tap-store macros' 900 data
-pins, which use the same layers. So we start at ``h_s`` = 58 um.
+The spine height is set by its wiring. The worst cut across the spine is just west of the midpoint. About 780
+signals pass it: the samples for the two east columns (2 columns x 5 samples x 2 polarizations x 12 bits =
+240), the chosen lane's window for the update engine (6 samples x 2 x 12 = 144), the half-set going west
+(192) and the errors and symbols of the two west columns (4 lanes x 52 = 208). The east-west layers are M2,
+M4 and M6. M2 is left to local wiring, and the tap-store row blocks M4 over its 16.8 um height. With ``h_s`` =
+58 um, M4 has (58 - 16.8) / 0.048 = about 858 tracks beside the row, and M6 has 58 / 0.064 = about 906
+tracks, of which the supply straps take about 15%, leaving about 770. The 780 signals then fill
+780 / (858 + 770) = about 48% of these tracks. The rest is left to the spine's own wiring and to the escape of
+the tap-store macros' 736 data pins, which use the same layers. We keep ``h_s`` = 58 um, which was set for
+eight taps, until the top's first global route shows how much of the margin the spine's own wiring takes.
 
-With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 7,200:
+With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 6,356:
 
 .. code-block:: text
 
-   h^2 + 21.5 h - 7200 = 0
-   h = (-21.5 + sqrt(21.5^2 + 4 x 7200)) / 2 = (-21.5 + 171.1) / 2 = 74.8 um
-   w = 74.8 + 21.5 = 96.3 um
+   h^2 + 21.5 h - 6356 = 0
+   h = (-21.5 + sqrt(21.5^2 + 4 x 6356)) / 2 = (-21.5 + 160.9) / 2 = 69.7 um
+   w = 69.7 + 21.5 = 91.2 um
 
-We round ``w`` to 96 um. The die is then 4 x 96 + 30 = 414 um wide and 207 um high, and
-``h`` = (207 - 58) / 2 = 74.5 um. The lane core of 96 x 74.5 = 7,152 um2 is within 1% of the 7,200 um2 wanted.
+We round ``w`` to 91 um. The die is then 4 x 91 + 30 = 394 um wide and 197 um high, and
+``h`` = (197 - 58) / 2 = 69.5 um. The lane core of 91 x 69.5 = 6,325 um2 is within 1% of the 6,356 um2
+wanted.
+
+The lane's floorplan script makes the same computation from the synthesized netlist and then puts the
+outline on the grids that the top needs. The lane height is an odd multiple of 2.16 um, half the M6 strap
+pitch, so that north and south lanes share one strap grid, and 1.35 um of it is kept clear of rows for the
+pin margin and the last row. The lane width and the channels are multiples of 0.432 um, the channels lie
+between 8.64 and 11.664 um, and the spine is 58.32 um high. Run on the area of the first synthesis's
+netlist, the script's outline search gives the smallest lane on these grids as 92.016 x 71.28 um, with
+6,435 um2 of rows, 11.232 um channels and a die of 401.76 x 200.88 um. The top's floorplan script builds the
+die around the lane's abstract, so the table gives the outline that the flow builds from that netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Planned value
+     - Value at the first synthesis
    * - die
-     - 414 x 207 um
+     - 401.76 x 200.88 um
    * - lane
-     - 96 x 74.5 um, rows and tracks snapped by the floorplan script
+     - 92.016 x 71.28 um, rows from 1.08 um above the pin edge to 0.27 um below the far edge
    * - channels between lanes
-     - 10 um (at most 12 um)
+     - 11.232 um (at most 12 um)
    * - spine
-     - 58 um high, from y = 74.5 to y = 132.5 um
+     - 58.32 um high, from y = 71.28 to y = 129.6 um
    * - lane column ``c`` (0 to 3)
-     - x from 106c to 106c + 96 um
+     - x from 103.248c to 103.248c + 92.016 um
    * - north lanes (0, 2, 4, 6)
-     - R0, y from 132.5 to 207 um
+     - R0, y from 129.6 to 200.88 um
    * - south lanes (1, 3, 5, 7)
-     - MX, y from 0 to 74.5 um
+     - MX, y from 0 to 71.28 um
    * - lane utilization
-     - 60%
+     - 60% target
 
 Clock trunk and insertion budget
 --------------------------------
@@ -604,8 +687,8 @@ Clock trunk and insertion budget
 ``eq_clk`` enters on the west edge at the spine's centre line and passes the root clock mux. From there the
 trunk is built by script, with placed buffers and routed wires, and not by the tree builder. It runs east along
 the spine on M6, with M5 drops to its buffers, under a double-width and double-spacing rule. At the midpoint it
-splits as a balanced H. Each arm of about 106 um ends between two columns and splits again into two branches of
-about 53 um, one to each column tap. Equal wire lengths and equal buffer stages keep the four taps alike. Each
+splits as a balanced H. Each arm of about 103 um ends between two columns and splits again into two branches of
+about 52 um, one to each column tap. Equal wire lengths and equal buffer stages keep the four taps alike. Each
 column tap feeds the regional gates of the north and the south lane of its column, and nothing else. M7 cannot
 carry the trunk, because only single minimum-width wires fit between its reserved tracks.
 
@@ -691,19 +774,19 @@ which sit in the spine and so load only the top's grid.
      - Power each
      - Power in all
    * - ``fakeregfile_32x46`` (tap store)
-     - 10
+     - 8
      - 1.2 mW
-     - 12.0 mW
+     - 9.6 mW
    * - ``fakeregfile_64x64`` (staging store)
      - 3
      - 1.8 mW
      - 5.4 mW
    * - bank
-     - 13
+     - 11
      -
-     - 17.4 mW
+     - 15.0 mW
 
-The macros draw 17.4 / 0.63 = about 27.6 mA in all.
+The macros draw 15.0 / 0.63 = about 23.8 mA in all.
 
 Idle power
 ----------
@@ -741,37 +824,18 @@ checks each chain's length and contents at ``scan_out``. It is one of the projec
 Sizing
 ------
 
-The lanes are planned at 24,000 cells each. The top's own registers add up to about 10,700 flops. The largest
-part is the update engine's hold of the taps. The tap store delivers 448 bits of 14-bit taps every cycle, and
-the engine keeps each for 11 cycles until the chosen lane's error returns, which is 448 x 11 = 4,928 flops. So
-we expect about 22,000 cells at the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Planned cells
-   * - lane, each
-     - 24,000
-   * - eight lanes
-     - 192,000
-   * - top (spine)
-     - about 22,000
-   * - bank
-     - about 214,000
-
-These are planned figures. Cells are counted at the first synthesis, and the measured counts replace them here
-and in the outline derivation. If a lane is far from 24,000 cells, ``TAPS`` is set within 6 to 10 to come
-nearest. The lane's MACs, the half-set and the tap store follow it, and throughput does not.
+The plan put a lane at 24,000 cells, about 3,600 um2, and left ``TAPS`` to be set within 6 to 10 at the
+first synthesis to bring the lane nearest to that. The lane's MACs, the half-set and the tap store follow
+``TAPS``, and throughput does not.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TAPS``
-     - Complex MACs per path per cycle
-     - Half-set (14-bit taps)
-     - ``tap_coef`` width
-     - Tap-store macros
+     - Complex MACs per path per cycle, ``TAPS/2``
+     - Half-set, 56 x ``TAPS`` bits
+     - ``tap_coef`` width, 32 x ``TAPS``
+     - Tap-store macros, ceil(56 x ``TAPS`` / 46)
    * - 6
      - 3
      - 336 bits
@@ -788,5 +852,55 @@ nearest. The lane's MACs, the half-set and the tap store follow it, and throughp
      - 320
      - 13
 
-The number of tap-store macros is ceil(56 x ``TAPS`` / 46). If the count is still off with ``TAPS`` set, the
-planned size is corrected. Nothing is padded and no function is cut.
+A half-set is 4 paths x ``TAPS/2`` taps x 2 components x 14 bits, which is 4 x 3 x 2 x 14 = 336 bits at
+``TAPS`` = 6, and the broadcast rounds it to 4 x 3 x 2 x 8 = 192 coefficient bits. A tap-store row holds one
+half-set, so the store needs ceil(56 x 6 / 46) = 8 macros side by side.
+
+The first synthesis of the lane gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Cells
+     - Cell area
+   * - 8
+     - 33,793
+     - 4,014 um2
+   * - 6
+     - 26,393
+     - 3,104 um2
+   * - planned
+     - 24,000
+     - about 3,600 um2
+
+``TAPS`` = 6 comes nearest, and it is the smallest value allowed, so the lane stays 10% above the plan and the
+planned size is corrected to about 26,400 cells a lane. Its cells are smaller than the plan assumed, so its
+area is below the planned 3,600 um2, and the outline derivation uses the measured area.
+
+The plan counted about 10,700 flops of the top's own registers, with eight taps. The largest part is the
+update engine's hold of the taps. The tap store delivers a half-set of 14-bit taps every cycle, and the engine
+keeps each for 11 cycles until the chosen lane's error returns, which is 336 x 11 = 3,696 flops at ``TAPS`` =
+6, against 4,928 with eight taps. The top's first synthesis is pending. Until it is counted, the top stays at
+the planned figure of about 22,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Source
+   * - lane, each
+     - 26,393
+     - first synthesis, ``TAPS`` = 6
+   * - eight lanes
+     - 211,144
+     - first synthesis
+   * - top (spine)
+     - about 22,000
+     - planned, first synthesis pending
+   * - bank
+     - about 233,000
+     -
+
+Nothing is padded and no function is cut.
