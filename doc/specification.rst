@@ -192,6 +192,11 @@ The start value, read in place of the store by the first visit after activation,
 ``xx[TAPS/2] = yy[TAPS/2] = (4096, 0)`` and every other tap zero. Tap ``TAPS/2`` = 3 is the first tap of
 half B.
 
+The spike passes the sample under the centre tap, ``w[2k + TAPS/2]``, so the equalizer starts well only when the
+channelizer puts the symbol instant on that sample. With TAPS = 6 these are the odd samples of a block (1, 3, 5
+and 7). A channelizer that samples the symbol instant on the even samples leaves the taps half a symbol off,
+from where QPSK needs about 150 visits to lock and 16QAM may not lock at all.
+
 Per-subcarrier counters
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,9 +3,6 @@
 from collections import namedtuple
 
 TAPS = 6
-CENTRE = TAPS // 2
-HISTORY = TAPS - 2
-WINDOW = 16 + HISTORY
 LANES = 8
 SUBCARRIERS = 8
 SKIP_LIMIT = 6
@@ -31,6 +28,22 @@ LaneResult = namedtuple("LaneResult", "sym_x sym_y err_x err_y")
 Output = namedtuple("Output", "subcarrier tag data phase visit")
 Visit = namedtuple("Visit", "subcarrier count mode step lane start history_zero window_x window_y "
                             "taps_read taps_new symbols errors sequences")
+
+
+# Sizes that follow TAPS
+
+def set_taps(taps):
+    """The bank is built with TAPS = 6. Tests rebind it within the accepted range."""
+    global TAPS, CENTRE, HISTORY, WINDOW
+    if taps not in (6, 8, 10):
+        raise ValueError("TAPS must be 6, 8 or 10, not %r" % taps)
+    TAPS = taps
+    CENTRE = taps // 2
+    HISTORY = taps - 2
+    WINDOW = 16 + HISTORY
+
+
+set_taps(TAPS)
 
 
 # Number formats

@@ -1,4 +1,4 @@
-"""Model tests: polarization separation, the held-block rule and arithmetic corner cases."""
+"""Model tests: polarization separation, the held-block rule and arithmetic corner cases, at TAPS 6, 8 and 10."""
 
 import os
 import sys
@@ -11,10 +11,14 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(HERE, ".."))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "tests", "cases"))
 import mimo_model as model  # noqa: E402
-from generate import Stream, correlation  # noqa: E402
+from generate import Stream, centre_timing, correlation  # noqa: E402
 
+TAPS_TRIED = (6, 8, 10)
+# taps per path under test, set by main together with the model's
+TAPS = model.TAPS
 SEEDS = range(10)
-CMA_VISITS = 400
+CMA_VISITS = 1600
+LAST_VISITS = 50
 
 
 # Helpers
@@ -33,18 +37,21 @@ def counting_block(base):
 
 
 def cma_at_45_degrees(seed, orthogonal):
+    # The symbols fall half a symbol off the centre tap, so CMA has to find the sampling phase as well as the
+    # polarizations. From there a few seeds need more than 1200 visits at step 11, and step 10 diverges.
     stream = Stream(1000 + seed, model.QPSK, 2 * CMA_VISITS, angle=np.pi / 4, retardance=1.0, phase=0.2,
-                    echoes=(0.08, 0.06j), sigma=1.2)
+                    echoes=(0.08, 0.06j), sigma=1.2, timing=1 - centre_timing())
     bank = model.Bank(orthogonal=orthogonal)
     bank.transfer(0x81, settings_packet(cma_step=11, threshold=65535))
     outputs = []
     for index in range(2 * CMA_VISITS):
         outputs += bank.transfer(0x01, stream.block(index))
-    last = outputs[-50:]
-    indexes = np.array([8 * (CMA_VISITS - 50 + v) + k - 1 for v in range(50) for k in range(8)])
+    last = outputs[-LAST_VISITS:]
+    lanes = range(model.LANES)
+    indexes = np.array([stream.centre_symbol(2 * o.visit.count, k) for o in last for k in lanes])
     locks = []
     for polarization in (0, 1):
-        symbols = np.array([complex(*o.visit.symbols[k][polarization]) for o in last for k in range(8)])
+        symbols = np.array([complex(*o.visit.symbols[k][polarization]) for o in last for k in lanes])
         on_x = correlation(symbols, indexes, stream.tx_x)
         on_y = correlation(symbols, indexes, stream.tx_y)
         locks.append(("X", on_x) if on_x > on_y else ("Y", on_y))
@@ -87,11 +94,12 @@ def test_held_block_loses_no_samples():
     assert len(outputs) == 6
 
     visit = outputs[5].visit
+    history = TAPS - 2
     assert visit.sequences == (11, 13), visit.sequences
     assert visit.step == 13
-    expected = [((80 + j) % 64 - 32, 0) for j in range(16)]
-    assert visit.window_x[6:] == expected
-    assert visit.window_x[:6] == [((74 + j) % 64 - 32, 0) for j in range(6)]
+    assert len(visit.window_x) == history + 16, len(visit.window_x)
+    assert visit.window_x[history:] == [((80 + j) % 64 - 32, 0) for j in range(16)], "new samples"
+    assert visit.window_x[:history] == [((80 - history + j) % 64 - 32, 0) for j in range(history)], "history"
     used = [s for o in outputs for s in o.visit.sequences]
     assert used == [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13]
 
@@ -133,11 +141,15 @@ def test_activation_starts_from_spike_with_zero_history():
     output = bank.transfer(0x00, block)
     output += bank.transfer(0x00, block)
     visit = output[0].visit
+    history = TAPS - 2
+    centre = TAPS // 2
     assert visit.start and visit.history_zero and visit.count == 0
-    window = [(0, 0)] * 6 + x + x
-    window_y = [(0, 0)] * 6 + y + y
+    assert all(len(visit.taps_read[path]) == TAPS for path in model.PATHS), "taps per path"
+    window = [(0, 0)] * history + x + x
+    window_y = [(0, 0)] * history + y + y
+    assert visit.window_x == window and visit.window_y == window_y, "window"
     for k in range(8):
-        assert visit.symbols[k] == (window[2 * k + 4], window_y[2 * k + 4])
+        assert visit.symbols[k] == (window[2 * k + centre], window_y[2 * k + centre]), "lane %d" % k
     assert output[0].tag == 0
 
 
@@ -188,16 +200,28 @@ def test_full_scale_tap_rounds_to_127():
 
 
 def test_negation_saturates_at_minus_8192():
-    xx = [(0, 0)] * 8
-    xy = [(0, 0)] * 8
-    xx[3] = (100, -8192)
-    xy[3] = (-8192, -8192)
-    xx[4] = (4096, 5)
+    centre = TAPS // 2
+    xx = [(0, 0)] * TAPS
+    xy = [(0, 0)] * TAPS
+    xx[centre - 1] = (100, -8192)
+    xy[centre - 1] = (-8192, -8192)
+    xx[centre] = (4096, 5)
     yx, yy = model.orthogonal_counterpart(xx, xy)
-    assert yy[5] == (100, 8191)
-    assert yx[5] == (8191, -8192)
-    assert yy[4] == (4096, -5)
+    assert yy[centre + 1] == (100, 8191), yy
+    assert yx[centre + 1] == (8191, -8192), yx
+    assert yy[centre] == (4096, -5), yy
     assert yy[0] == yx[0] == (0, 0)
+
+
+def test_counterpart_reflects_about_centre_tap():
+    xx = [(100 + j, -200 - j) for j in range(TAPS)]
+    xy = [(-300 - j, 400 + j) for j in range(TAPS)]
+    yx, yy = model.orthogonal_counterpart(xx, xy)
+    assert len(yx) == len(yy) == TAPS
+    assert yy[0] == yx[0] == (0, 0)
+    for j in range(1, TAPS):
+        assert yy[j] == (100 + TAPS - j, 200 + TAPS - j), "yy[%d] = %s" % (j, yy[j])
+        assert yx[j] == (300 + TAPS - j, 400 + TAPS - j), "yx[%d] = %s" % (j, yx[j])
 
 
 def test_shift_limits():
@@ -250,18 +274,24 @@ def test_field_layouts():
 
 
 def main():
+    global TAPS
+    tried = [int(taps) for taps in sys.argv[1:]] or TAPS_TRIED
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     passed = 0
     failed = 0
-    for name, test in tests:
-        try:
-            test()
-        except AssertionError as error:
-            failed += 1
-            print("FAIL %s: %s" % (name, error))
-        else:
-            passed += 1
-            print("pass %s" % name)
+    for taps in tried:
+        TAPS = taps
+        model.set_taps(taps)
+        print("TAPS = %d" % taps)
+        for name, test in tests:
+            try:
+                test()
+            except Exception as error:
+                failed += 1
+                print("FAIL %s at TAPS %d: %s %s" % (name, taps, type(error).__name__, error))
+            else:
+                passed += 1
+                print("pass %s" % name)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

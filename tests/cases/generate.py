@@ -33,11 +33,11 @@ def random_symbols(rng, count, format):
     return rng.choice(levels, count) + 1j * rng.choice(levels, count)
 
 
-def pulse_shape(symbols):
+def pulse_shape(symbols, timing):
     pulse = raised_cosine(np.arange(-4, 5) / 2.0)
     upsampled = np.zeros(2 * len(symbols), dtype=complex)
     upsampled[::2] = symbols
-    return np.convolve(upsampled, pulse)[4:4 + len(upsampled)]
+    return np.convolve(upsampled, pulse)[4 - timing:4 - timing + len(upsampled)]
 
 
 def jones(x, y, angle, retardance):
@@ -55,15 +55,31 @@ def quantize(signal):
     return (np.clip(np.round(signal.real), -32, 31).astype(int), np.clip(np.round(signal.imag), -32, 31).astype(int))
 
 
-class Stream:
-    """One subcarrier's transmitted symbols and the received 6-bit blocks."""
+def centre_sample(block, lane):
+    """Stream sample under a lane's centre tap in the visit whose older block is the stream's block."""
+    return 8 * block + 2 * lane + model.CENTRE - model.HISTORY
 
-    def __init__(self, seed, format, blocks, angle, retardance=0.0, phase=0.0, echoes=(0.0, 0.0), sigma=1.0):
+
+def centre_timing():
+    return centre_sample(0, 0) % 2
+
+
+class Stream:
+    """One subcarrier's transmitted symbols and the received 6-bit blocks.
+
+    Symbol m is received at sample 2m + timing. By default that is the sample under the lanes' centre tap, the
+    timing that the centre spike assumes.
+    """
+
+    def __init__(self, seed, format, blocks, angle, retardance=0.0, phase=0.0, echoes=(0.0, 0.0), sigma=1.0,
+                 timing=None):
         rng = np.random.default_rng(seed)
         self.format = format
+        self.timing = centre_timing() if timing is None else timing
         self.tx_x = random_symbols(rng, 4 * blocks, format)
         self.tx_y = random_symbols(rng, 4 * blocks, format)
-        rx_x, rx_y = jones(pulse_shape(self.tx_x), pulse_shape(self.tx_y), angle, retardance)
+        rx_x, rx_y = jones(pulse_shape(self.tx_x, self.timing), pulse_shape(self.tx_y, self.timing), angle,
+                           retardance)
         rotation = np.exp(1j * phase)
         rx_x = echo(rx_x * rotation, echoes[0])
         rx_y = echo(rx_y * rotation, echoes[1])
@@ -77,6 +93,10 @@ class Stream:
         x = list(zip(self.x[0][span], self.x[1][span]))
         y = list(zip(self.y[0][span], self.y[1][span]))
         return model.encode_block(x, y)
+
+    def centre_symbol(self, block, lane):
+        """The symbol at or just before the sample under a lane's centre tap."""
+        return (centre_sample(block, lane) - self.timing) // 2
 
 
 def random_stream(rng, format, blocks, max_angle):
@@ -224,7 +244,7 @@ def decide_symbols(values, format):
     return decide(values.real) + 1j * decide(values.imag)
 
 
-def visit_symbols(outputs, transfers, subcarrier, first_visit=0):
+def visit_symbols(outputs, transfers, subcarrier, stream, first_visit=0):
     """Equalized symbols of one subcarrier with the stream index of the symbol at each lane's centre tap."""
     symbols_x = []
     symbols_y = []
@@ -235,7 +255,7 @@ def visit_symbols(outputs, transfers, subcarrier, first_visit=0):
         for k, (sym_x, sym_y) in enumerate(visit.symbols):
             symbols_x.append(complex(*sym_x))
             symbols_y.append(complex(*sym_y))
-            indexes.append(4 * stream_block + k - 1)
+            indexes.append(stream.centre_symbol(stream_block, k))
     return np.array(symbols_x), np.array(symbols_y), np.array(indexes)
 
 
@@ -255,7 +275,8 @@ def decision_error_rate(symbols, indexes, transmitted, format):
 
 def polarization_figures(outputs, transfers, subcarrier, stream, last_visits):
     visits = sum(1 for o in outputs if o.subcarrier == subcarrier)
-    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, subcarrier, max(0, visits - last_visits))
+    first = max(0, visits - last_visits)
+    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, subcarrier, stream, first)
     figures = {}
     for name, symbols in (("x", symbols_x), ("y", symbols_y)):
         on_x = decision_error_rate(symbols, indexes, stream.tx_x, stream.format)[0]
@@ -329,10 +350,13 @@ def full_rate(name, ch_period, seed, blocks):
     transfers += source.round_robin(range(8), blocks, 0, 0)
     case = Case(name, ch_period, transfers)
     report = []
+    worst = 0.0
     for s in range(8):
         figures = polarization_figures(case.result.outputs, transfers, s, streams[s], 24)
         report.append("%d:%.3f/%.3f" % (s, figures["x"][1], figures["y"][1]))
+        worst = max(worst, figures["x"][1], figures["y"][1])
     print("  %s decision error rate x/y over the last 24 visits: %s" % (name, " ".join(report)))
+    require(worst < 0.03, "%s: a subcarrier has not converged (decision error rate %.3f)" % (name, worst))
     return case
 
 
@@ -456,7 +480,7 @@ def rotation(seed):
 
     outputs = case.result.outputs
     figures = polarization_figures(outputs, transfers, 1, stream, 100)
-    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, 1, len(outputs) - 100)
+    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, 1, stream, len(outputs) - 100)
     table = {(o, p): correlation(symbols, indexes, tx)
              for o, symbols in (("x", symbols_x), ("y", symbols_y))
              for p, tx in (("X", stream.tx_x), ("Y", stream.tx_y))}
