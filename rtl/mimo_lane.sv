@@ -1,7 +1,9 @@
 // Lane partition: one equalized symbol and one error per polarization per visit. Half A and half B
-// arrive on consecutive cycles and pass through the same complex multipliers one cycle apart, and the
-// filters add the two half sums. The symbols and their power-of-two errors load into the output
-// registers at the end of the sixth cycle after half A was at the pins, and hold until the next visit.
+// arrive on consecutive cycles and pass through the same product trees one cycle apart, and the filters
+// add the two half sums. Every datapath register loads on each edge that the regional gate passes, and
+// only the output registers are qualified by the valid pipeline. They load the symbols and their
+// power-of-two errors at the end of the sixth cycle after half A was at the pins, and hold until the
+// next visit.
 module mimo_lane
   import mimo_pkg::*;
 (
@@ -70,32 +72,24 @@ module mimo_lane
     end
   end
 
-  // lane input registers
+  // The lane input registers take no load enable, since an enable from a pin would fan out to all of
+  // them. What they load outside a visit is ignored by the valid pipeline.
   always_ff @(posedge eq_clk) begin
-    if (ctl_valid) begin
-      input_coef <= tap_coef;
-      input_sample_x <= smp_x;
-      input_sample_y <= smp_y;
-      input_half <= ctl_half;
-      input_mode <= ctl_mode;
-      input_format <= ctl_format;
-    end
+    input_coef <= tap_coef;
+    input_sample_x <= smp_x;
+    input_sample_y <= smp_y;
+    input_half <= ctl_half;
+    input_mode <= ctl_mode;
+    input_format <= ctl_format;
   end
 
   // visit control along the pipeline
   always_ff @(posedge eq_clk) begin
-    if (input_valid) begin
-      product_half <= input_half;
-      product_mode <= input_mode;
-      product_format <= input_format;
-    end
-  end
-
-  always_ff @(posedge eq_clk) begin
-    if (product_valid && product_half) begin
-      rounded_mode <= product_mode;
-      rounded_format <= product_format;
-    end
+    product_half <= input_half;
+    product_mode <= input_mode;
+    product_format <= input_format;
+    rounded_mode <= product_mode;
+    rounded_format <= product_format;
   end
 
   // butterfly outputs
@@ -108,9 +102,7 @@ module mimo_lane
     .coef_y       (input_coef[1*PATH_WIDTH +: PATH_WIDTH]),
     .sample_x     (input_sample_x),
     .sample_y     (input_sample_y),
-    .product_load (input_valid),
-    .product_half (input_half),
-    .rounded_load (product_valid && product_half),
+    .second_half  (input_half),
     .rounded_i    (rounded_x_i),
     .rounded_q    (rounded_x_q)
   );
@@ -124,9 +116,7 @@ module mimo_lane
     .coef_y       (input_coef[3*PATH_WIDTH +: PATH_WIDTH]),
     .sample_x     (input_sample_x),
     .sample_y     (input_sample_y),
-    .product_load (input_valid),
-    .product_half (input_half),
-    .rounded_load (product_valid && product_half),
+    .second_half  (input_half),
     .rounded_i    (rounded_y_i),
     .rounded_q    (rounded_y_q)
   );
@@ -140,8 +130,6 @@ module mimo_lane
     .rounded_q       (rounded_x_q),
     .rounded_mode    (rounded_mode),
     .rounded_format  (rounded_format),
-    .difference_load (rounded_valid),
-    .error_load      (difference_valid),
     .output_load     (error_valid),
     .symbol_out      (sym_x),
     .code_out        (err_x)
@@ -155,8 +143,6 @@ module mimo_lane
     .rounded_q       (rounded_y_q),
     .rounded_mode    (rounded_mode),
     .rounded_format  (rounded_format),
-    .difference_load (rounded_valid),
-    .error_load      (difference_valid),
     .output_load     (error_valid),
     .symbol_out      (sym_y),
     .code_out        (err_y)

@@ -1,6 +1,7 @@
 // Symbol and error of one polarization, and the lane's output registers for them. The first stage
-// saturates the rounded sum to the 7-bit symbol and forms the CMA difference R2 - |y|^2, and the second
-// the CMA error y * (R2 - |y|^2) and the DD error dec(y) - y. The last stage takes the error of the
+// saturates the rounded sum to the 7-bit symbol, forms the CMA difference R2 - |y|^2 and recodes the
+// symbol into radix-4 Booth digits. The second stage multiplies the difference by these digits for the
+// CMA error y * (R2 - |y|^2) and forms the DD error dec(y) - y. The last stage takes the error of the
 // visit's mode and rounds each component down to a power of two, as a sign and exponent code.
 module mimo_lane_error
   import mimo_pkg::*;
@@ -12,8 +13,6 @@ module mimo_lane_error
   input  logic signed [ROUNDED_BITS-1:0]     rounded_q,
   input  logic                               rounded_mode,
   input  logic                               rounded_format,
-  input  logic                               difference_load,
-  input  logic                               error_load,
   input  logic                               output_load,
   output logic [2*SYMBOL_BITS-1:0]           symbol_out,
   output logic [2*ERROR_CODE_BITS-1:0]       code_out
@@ -26,8 +25,14 @@ module mimo_lane_error
   localparam int EXPONENT_BITS = ERROR_CODE_BITS - 1;
   localparam int SYMBOL_VALUES = 2 ** SYMBOL_BITS;
 
+  // Booth digits of a symbol, and the CMA product's rows: one per digit and one for the negations
+  localparam int DIGITS = (SYMBOL_BITS + 1) / 2;
+  localparam int CMA_ROWS = DIGITS + 1;
+
   localparam logic signed [ROUNDED_BITS-1:0] SYMBOL_MAX = ROUNDED_BITS'(SYMBOL_VALUES / 2 - 1);
   localparam logic signed [ROUNDED_BITS-1:0] SYMBOL_MIN = ROUNDED_BITS'(-SYMBOL_VALUES / 2);
+  localparam logic [SQUARE_BITS-1:0] SQUARE_MAX = SQUARE_BITS'((SYMBOL_VALUES / 2 - 1) ** 2);
+  localparam logic [SQUARE_BITS-1:0] SQUARE_MIN = SQUARE_BITS'((SYMBOL_VALUES / 2) ** 2);
 
   // squared radius per format
   localparam logic signed [DIFFERENCE_BITS-1:0] RADIUS_QPSK = 512;
@@ -39,20 +44,32 @@ module mimo_lane_error
   localparam logic signed [SYMBOL_BITS-1:0] QAM16_OUTER = 24;
   localparam logic signed [SYMBOL_BITS-1:0] QAM16_BOUNDARY = 16;
 
-  typedef logic [SQUARE_BITS-1:0] square_table_t [SYMBOL_VALUES];
+  // Booth digit: negative, two and one
+  typedef logic [2:0] digit_t;
+  typedef digit_t [DIGITS-1:0] digits_t;
+  typedef logic [CMA_ROWS-1:0][ERROR_BITS-1:0] rows_t;
 
+  logic [SQUARE_BITS-1:0]            squares [SYMBOL_VALUES];
   logic signed [SYMBOL_BITS-1:0]     symbol_i;
   logic signed [SYMBOL_BITS-1:0]     symbol_q;
-  logic signed [DIFFERENCE_BITS-1:0] radius;
+  logic [SQUARE_BITS-1:0]            table_square_i;
+  logic [SQUARE_BITS-1:0]            table_square_q;
   logic [SQUARE_BITS-1:0]            square_i;
   logic [SQUARE_BITS-1:0]            square_q;
+  logic signed [DIFFERENCE_BITS-1:0] radius;
 
   logic signed [DIFFERENCE_BITS-1:0] difference;
   logic signed [SYMBOL_BITS-1:0]     difference_symbol_i;
   logic signed [SYMBOL_BITS-1:0]     difference_symbol_q;
+  digits_t                           difference_digits_i;
+  digits_t                           difference_digits_q;
   logic                              difference_mode;
   logic                              difference_format;
 
+  rows_t                             cma_rows_i;
+  rows_t                             cma_rows_q;
+  rows_t                             cma_reduced_i;
+  rows_t                             cma_reduced_q;
   logic signed [ERROR_BITS-1:0]      cma_error_i;
   logic signed [ERROR_BITS-1:0]      cma_error_q;
   logic signed [DD_ERROR_BITS-1:0]   dd_error_i;
@@ -71,18 +88,83 @@ module mimo_lane_error
     return SYMBOL_BITS'(value);
   endfunction
 
-  // indexed by the symbol's bit pattern
-  function automatic square_table_t square_table();
-    square_table_t squares;
-    for (int pattern = 0; pattern < SYMBOL_VALUES; pattern++) begin
-      int value;
-      value = pattern < SYMBOL_VALUES / 2 ? pattern : pattern - SYMBOL_VALUES;
-      squares[pattern] = SQUARE_BITS'(value * value);
-    end
-    return squares;
+  // square of the saturated value, from the table entry of its low bits
+  function automatic logic [SQUARE_BITS-1:0] saturated_square(
+    input logic signed [ROUNDED_BITS-1:0] value,
+    input logic [SQUARE_BITS-1:0]         table_square
+  );
+    if (value > SYMBOL_MAX)
+      return SQUARE_MAX;
+    if (value < SYMBOL_MIN)
+      return SQUARE_MIN;
+    return table_square;
   endfunction
 
-  localparam square_table_t SQUARES = square_table();
+  // Digit j comes from the symbol's bits 2j+1, 2j and 2j-1. The symbol is sign-extended by one bit,
+  // and bit -1 is zero.
+  function automatic digit_t booth_digit(input logic signed [SYMBOL_BITS-1:0] value, input int j);
+    logic [2*DIGITS:0] bits;
+    bits = {(2*DIGITS)'(value), 1'b0};
+    case (bits[2*j +: 3])
+      3'b001, 3'b010:
+        return 3'b001;
+      3'b011:
+        return 3'b010;
+      3'b100:
+        return 3'b110;
+      3'b101, 3'b110:
+        return 3'b101;
+      default:
+        return 3'b000;
+    endcase
+  endfunction
+
+  // Rows of the CMA product: row j is the difference times digit j at weight 4^j. A negative digit
+  // inverts its multiple before the shift, and the last row adds the missing one at bit 2j.
+  function automatic rows_t cma_rows(input logic signed [DIFFERENCE_BITS-1:0] value, input digits_t digits);
+    rows_t                 rows;
+    digit_t                digit;
+    logic [ERROR_BITS-1:0] negations;
+    rows = '0;
+    negations = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      digit = digits[j];
+      if (digit[1])
+        rows[j] = ERROR_BITS'(value) << 1;
+      else if (digit[0])
+        rows[j] = ERROR_BITS'(value);
+      if (digit[2])
+        rows[j] = ~rows[j];
+      rows[j] = rows[j] << (2 * j);
+      negations[2*j] = digit[2];
+    end
+    rows[DIGITS] = negations;
+    return rows;
+  endfunction
+
+  // One level of carry-save adders: every three rows become a sum row and a carry row.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int    groups;
+    next = '0;
+    groups = count / 3;
+    for (int g = 0; g < groups; g++) begin
+      next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    for (int r = 3 * groups; r < count; r++)
+      next[r-groups] = rows[r];
+    return next;
+  endfunction
+
+  // levels of carry-save adders until at most target rows are left
+  function automatic rows_t reduce(input rows_t rows, input int count, input int target);
+    while (count > target) begin
+      rows = compress(rows, count);
+      count = count - count / 3;
+    end
+    return rows;
+  endfunction
 
   function automatic logic signed [SYMBOL_BITS-1:0] decide(
     input logic signed [SYMBOL_BITS-1:0] value,
@@ -117,32 +199,52 @@ module mimo_lane_error
   assign symbol_q = saturate(rounded_q);
 
   // The squares come from a table, which maps to far less logic than a multiplier for 7-bit values.
-  assign square_i = SQUARES[$unsigned(symbol_i)];
-  assign square_q = SQUARES[$unsigned(symbol_q)];
+  // It is indexed by the symbol's bit pattern.
+  for (genvar pattern = 0; pattern < SYMBOL_VALUES; pattern++) begin : g_square
+    localparam int VALUE = pattern < SYMBOL_VALUES / 2 ? pattern : pattern - SYMBOL_VALUES;
+    assign squares[pattern] = SQUARE_BITS'(VALUE * VALUE);
+  end
+
+  // The table is read with the low bits of the rounded sum, in parallel with the range check, which
+  // keeps the saturation off the path to the difference.
+  assign table_square_i = squares[rounded_i[SYMBOL_BITS-1:0]];
+  assign table_square_q = squares[rounded_q[SYMBOL_BITS-1:0]];
+  assign square_i = saturated_square(rounded_i, table_square_i);
+  assign square_q = saturated_square(rounded_q, table_square_q);
   assign radius = rounded_format ? RADIUS_QAM16 : RADIUS_QPSK;
 
   // CMA difference
   always_ff @(posedge clock) begin
-    if (difference_load) begin
-      difference <= radius - DIFFERENCE_BITS'(square_i) - DIFFERENCE_BITS'(square_q);
-      difference_symbol_i <= symbol_i;
-      difference_symbol_q <= symbol_q;
-      difference_mode <= rounded_mode;
-      difference_format <= rounded_format;
+    difference <= radius - DIFFERENCE_BITS'(square_i) - DIFFERENCE_BITS'(square_q);
+    difference_symbol_i <= symbol_i;
+    difference_symbol_q <= symbol_q;
+    difference_mode <= rounded_mode;
+    difference_format <= rounded_format;
+  end
+
+  // The symbol is recoded here, where the path is short, so the CMA product starts from the digits.
+  always_ff @(posedge clock) begin
+    for (int j = 0; j < DIGITS; j++) begin
+      difference_digits_i[j] <= booth_digit(symbol_i, j);
+      difference_digits_q[j] <= booth_digit(symbol_q, j);
     end
   end
 
+  // CMA product
+  assign cma_rows_i = cma_rows(difference, difference_digits_i);
+  assign cma_rows_q = cma_rows(difference, difference_digits_q);
+  assign cma_reduced_i = reduce(cma_rows_i, CMA_ROWS, 2);
+  assign cma_reduced_q = reduce(cma_rows_q, CMA_ROWS, 2);
+
   // CMA and DD errors
   always_ff @(posedge clock) begin
-    if (error_load) begin
-      cma_error_i <= difference_symbol_i * difference;
-      cma_error_q <= difference_symbol_q * difference;
-      dd_error_i <= decide(difference_symbol_i, difference_format) - difference_symbol_i;
-      dd_error_q <= decide(difference_symbol_q, difference_format) - difference_symbol_q;
-      error_symbol_i <= difference_symbol_i;
-      error_symbol_q <= difference_symbol_q;
-      error_mode <= difference_mode;
-    end
+    cma_error_i <= cma_reduced_i[0] + cma_reduced_i[1];
+    cma_error_q <= cma_reduced_q[0] + cma_reduced_q[1];
+    dd_error_i <= decide(difference_symbol_i, difference_format) - difference_symbol_i;
+    dd_error_q <= decide(difference_symbol_q, difference_format) - difference_symbol_q;
+    error_symbol_i <= difference_symbol_i;
+    error_symbol_q <= difference_symbol_q;
+    error_mode <= difference_mode;
   end
 
   // error of the visit's mode

@@ -73,6 +73,7 @@ module mimo_lane_tb;
   int   zero_code_count = 0;
   int   back_to_back_count = 0;
   int   stop_count = 0;
+  int   held_count = 0;
   int   cut_count = 0;
   int   after_reset_count = 0;
 
@@ -322,10 +323,15 @@ module mimo_lane_tb;
   // checks after every edge
 
   task automatic check_outputs();
+    bit loaded;
+    loaded = 0;
     while (pending.size() > 0 && pending[0].load_edge == edges) begin
       current = pending.pop_front();
       loaded_visits.push_back(current);
+      loaded = 1;
     end
+    if (!loaded && current != null)
+      held_count++;
     if (scan_out !== '0 && (current == null || !current.failed)) begin
       $display("FAIL scan_out is %h after edge %0d", scan_out, edges);
       if (current != null)
@@ -500,11 +506,12 @@ module mimo_lane_tb;
     goal("zero error codes", zero_code_count > 0);
     goal("back-to-back visits", back_to_back_count > 0);
     goal("stopped clocks", stop_count > 0);
+    goal("edges that hold the outputs", held_count > 0);
     goal("visits cut by reset", cut_count > 0);
     goal("visits right after reset", after_reset_count > 0);
     goal("every visit loaded or cut", loaded_visits.size() + cut_count == visits);
-    $display("visits %0d, loaded %0d, cut by reset %0d, back-to-back %0d, stops %0d",
-             visits, loaded_visits.size(), cut_count, back_to_back_count, stop_count);
+    $display("visits %0d, loaded %0d, cut by reset %0d, back-to-back %0d, stops %0d, holding edges %0d",
+             visits, loaded_visits.size(), cut_count, back_to_back_count, stop_count, held_count);
     $display("CMA QPSK %0d, CMA 16QAM %0d, DD QPSK %0d, DD 16QAM %0d, saturated %0d, zero codes %0d",
              mode_format_count[0][0], mode_format_count[0][1], mode_format_count[1][0],
              mode_format_count[1][1], saturated_count, zero_code_count);

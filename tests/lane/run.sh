@@ -1,18 +1,19 @@
 #!/usr/bin/env bash
-# Verilator unit test of the lane at 8, 6 and 10 taps, run from the repository root
+# Verilator unit test of the lane at 8, 6 and 10 taps, or at the sizes in LANE_TEST_TAPS
 set -euo pipefail
 
-work=${LANE_TEST_DIR:-/var/cache/bindura/work/lane/tests}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${LANE_TEST_DIR:-$root/build/tests/lane}
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
+cd "$root"
 
 status=0
-for taps in 8 6 10; do
-  # the other sizes build against a copy of the package with TAPS changed
-  package=rtl/mimo_pkg.sv
-  if [[ $taps != 8 ]]; then
-    package=$work/mimo_pkg_$taps.sv
-    sed -E "s/(localparam int TAPS = )[0-9]+;/\1$taps;/" rtl/mimo_pkg.sv > "$package"
-  fi
+for taps in ${LANE_TEST_TAPS:-8 6 10}; do
+  # each size builds against a copy of the package with TAPS set, checked before use
+  package=$work/mimo_pkg_$taps.sv
+  sed -E "s/(localparam int TAPS = )[0-9]+;/\1$taps;/" rtl/mimo_pkg.sv > "$package"
+  grep -q "localparam int TAPS = $taps;" "$package"
 
   build=$work/taps_$taps
   if ! verilator --binary --timing -j 4 -Wno-fatal --x-assign unique --x-initial unique \
