@@ -26,9 +26,9 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "mimo_lane"
-lef = "build/flow/mimo_lane/views/mimo_lane.lef"
+lef = "build/flow/mimo_lane/mimo_lane.lef"
 gds = "build/flow/mimo_lane/final.gds"
-lib = { slow = "build/flow/mimo_lane/views/mimo_lane_SS.lib", fast = "build/flow/mimo_lane/views/mimo_lane_FF.lib", typical = "build/flow/mimo_lane/views/mimo_lane_TT.lib" }
+lib = { slow = "build/flow/mimo_lane/mimo_lane_slow.lib", fast = "build/flow/mimo_lane/mimo_lane_fast.lib", typical = "build/flow/mimo_lane/mimo_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

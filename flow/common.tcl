@@ -1,0 +1,101 @@
+# Settings shared by the flow's own stages
+set level $::env(LEVEL)
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+  set build_dir $::env(BUILD_DIR)
+} else {
+  set build_dir build/flow/$level
+}
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $build_dir/reports
+
+# Kit views, at SS unless a stage asks for another corner
+# LVT comes first in synthesis, so flops and clock buffers are LVT.
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set kit_corner [dict get {slow SS typical TT fast FF} $view_corner]
+set vt_flavours {L R SL}
+set lib_dir $platform_dir/lib/NLDM
+set liberty_files {}
+set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach vt {LVT RVT SLVT} {
+  dict for {kind suffix} $kit_libs {
+    lappend liberty_files $lib_dir/asap7sc7p5t_${kind}_${vt}_${kit_corner}_nldm_$suffix
+  }
+}
+set macro_names {fakeregfile_64x64 fakeregfile_32x46}
+foreach macro $macro_names {
+  lappend liberty_files $lib_dir/$macro.lib
+}
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_flavours {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_names {
+  lappend lef_files $platform_dir/lef/$macro.lef
+}
+
+# The hardened lane, as the top sees it
+set lane_dir [expr {[info exists ::env(LANE_BUILD_DIR)] ? $::env(LANE_BUILD_DIR) : "build/flow/mimo_lane"}]
+if {$level eq "mimo_bank"} {
+  lappend lef_files $lane_dir/mimo_lane.lef
+  lappend liberty_files $lane_dir/mimo_lane_$view_corner.lib
+}
+
+proc read_views {} {
+  global liberty_files
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  foreach file $liberty_files {
+    read_liberty $file
+  }
+}
+
+proc read_physical {} {
+  global lef_files
+  foreach file $lef_files {
+    read_lef $file
+  }
+}
+
+# Open the previous stage's database with its constraints
+proc open_stage {name} {
+  global build_dir level
+  read_views
+  read_db $build_dir/$name.odb
+  read_constraints
+}
+
+# The flow reads mode func with scan_en left free, so that repair buffers
+# the scan enable and its timing also covers the shift paths.
+proc read_constraints {} {
+  global level platform_dir
+  set ::scan_enable_free 1
+  read_sdc constraints/$level.func.sdc
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# Cells that synthesis and repair leave alone: the platform's list, and
+# DFFHQx4, which has no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Target density of global placement
+set place_density [dict get {mimo_lane 0.62 mimo_bank 0.60} $level]
+
+# Port names of a bus in bit order, or the name of a single-bit port
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set term [$bterm getName]
+    if {$term eq $name} {
+      return [list $name]
+    }
+    if {[regexp {^(\w+)\[(\d+)\]$} $term -> base index] && $base eq $name} {
+      lappend bits [list $index $term]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}

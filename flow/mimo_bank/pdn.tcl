@@ -1,0 +1,136 @@
+# Top power grid: rails and straps in the spine and channels, M7 landing pads
+source flow/common.tcl
+source flow/geometry.tcl
+open_stage floorplan
+set block [ord::get_db_block]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine and channels
+# The same rails and straps as in a lane, on the same M6 grid: VDD centred
+# at 1.08 um plus a multiple of 4.32 um from the die's south edge, VSS half a
+# pitch above.
+set m6_width 0.288
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+define_pdn_grid -name spine -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid spine -layer M6 -width $m6_width -spacing [expr {$strap_half - $m6_width}] \
+  -pitch $strap_pitch -offset [expr {$vdd_strap_offset + $strap_half - $core_y}]
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M6}
+
+# Staging and tap-store macros: their M4 supply pins meet the M5 straps
+define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Landing pads
+# The block's supply pins are short minimum-width M7 pads in a regular
+# array, each on a free M7 track over an M6 strap of its net, where the
+# chip's M8 straps will cross. VDD pads repeat every 20.736 um across and
+# 17.28 um up from (5.264, 1.08); VSS pads sit 10.368 um across and 10.8 um
+# up from them. Three V6 cuts 0.078 um apart join a pad to its strap.
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set via [$tech findVia VIA67]
+set pad_pitch_x 20.736
+set pad_pitch_y 17.28
+set pad_length 0.864
+set pad_width 0.032
+set cut_pitch 0.078
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# M6 straps of each net: the spine's own and the lanes' supply pins
+proc m6_rects {net_name} {
+  global block
+  set rects {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "mimo_lane"} continue
+    set bbox [$inst getBBox]
+    set mterm [$master findMTerm $net_name]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        set x0 [expr {[$bbox xMin] + [$box xMin]}]
+        set x1 [expr {[$bbox xMin] + [$box xMax]}]
+        if {[$inst getOrient] eq "MX"} {
+          set y0 [expr {[$bbox yMax] - [$box yMax]}]
+          set y1 [expr {[$bbox yMax] - [$box yMin]}]
+        } else {
+          set y0 [expr {[$bbox yMin] + [$box yMin]}]
+          set y1 [expr {[$bbox yMin] + [$box yMax]}]
+        }
+        lappend rects [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $rects
+}
+
+proc covered {rects x y} {
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pads 0
+foreach {net_name sig_type first_x first_y} [list \
+    VDD POWER 5.264 $vdd_strap_offset \
+    VSS GROUND [expr {5.264 + $pad_pitch_x / 2}] [expr {$vdd_strap_offset + $strap_half + 8.64}]] {
+  set net [$block findNet $net_name]
+  set rects [m6_rects $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType $sig_type
+  for {set x $first_x} {$x < $die_width} {set x [expr {$x + $pad_pitch_x}]} {
+    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $pad_pitch_y}]} {
+      set cx [ord::microns_to_dbu $x]
+      set cy [ord::microns_to_dbu $y]
+      if {![covered $rects $cx $cy]} continue
+      set x0 [ord::microns_to_dbu [expr {$x - $pad_width / 2}]]
+      set x1 [ord::microns_to_dbu [expr {$x + $pad_width / 2}]]
+      set y0 [ord::microns_to_dbu [expr {$y - $pad_length / 2}]]
+      set y1 [ord::microns_to_dbu [expr {$y + $pad_length / 2}]]
+      odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 STRIPE
+      foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
+        odb::dbSBox_create $swire $via $cx [ord::microns_to_dbu [expr {$y + $offset}]] STRIPE
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m7 $x0 $y0 $x1 $y1
+      $bpin setPlacementStatus FIRM
+      incr pads
+    }
+  }
+}
+puts "Landing pads: $pads"
+
+source $flow_dir/report.tcl
+report_stage pdn
+save_stage pdn
