@@ -23,6 +23,7 @@
     "rtl/mimo_subcarrier_state.sv",
     "rtl/mimo_symbol_collect.sv",
     "rtl/mimo_sync.sv",
+    "rtl/mimo_tap_adapt.sv",
     "rtl/mimo_tap_feed.sv",
     "rtl/mimo_tap_ram.sv",
     "rtl/mimo_tap_store.sv",

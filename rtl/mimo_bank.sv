@@ -36,13 +36,13 @@ module mimo_bank
 
   logic [LANES-1:0]                           lane_clock;
   logic [LANES-1:0]                           lane_reset_n;
-  logic [LANES-1:0][HALF_COEF_WIDTH-1:0]      lane_tap_coef;
-  logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]    lane_sample_x;
-  logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]    lane_sample_y;
-  logic [LANES-1:0]                           lane_valid;
-  logic [LANES-1:0]                           lane_half;
-  logic [LANES-1:0]                           lane_mode;
-  logic [LANES-1:0]                           lane_format;
+  logic [LANES/2-1:0][HALF_COEF_WIDTH-1:0]               column_tap_coef;
+  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_x;
+  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_y;
+  logic [LANES/2-1:0]                                    column_valid;
+  logic [LANES/2-1:0]                                    column_half;
+  logic [LANES/2-1:0]                                    column_mode;
+  logic [LANES/2-1:0]                                    column_format;
   logic [LANES-1:0][2*SYMBOL_BITS-1:0]        lane_symbol_x;
   logic [LANES-1:0][2*SYMBOL_BITS-1:0]        lane_symbol_y;
   logic [LANES-1:0][2*ERROR_CODE_BITS-1:0]    lane_error_x;
@@ -105,30 +105,30 @@ module mimo_bank
     .cr_data            (cr_data),
     .lane_clock         (lane_clock),
     .lane_reset_n       (lane_reset_n),
-    .lane_tap_coef      (lane_tap_coef),
-    .lane_sample_x      (lane_sample_x),
-    .lane_sample_y      (lane_sample_y),
-    .lane_valid         (lane_valid),
-    .lane_half          (lane_half),
-    .lane_mode          (lane_mode),
-    .lane_format        (lane_format),
+    .column_tap_coef    (column_tap_coef),
+    .column_sample_x    (column_sample_x),
+    .column_sample_y    (column_sample_y),
+    .column_valid       (column_valid),
+    .column_half        (column_half),
+    .column_mode        (column_mode),
+    .column_format      (column_format),
     .lane_symbol_x      (lane_symbol_x),
     .lane_symbol_y      (lane_symbol_y),
     .lane_error_x       (lane_error_x),
     .lane_error_y       (lane_error_y)
   );
 
-  // lanes
+  // lanes, two on each column's broadcast, the south lane from the column's third sample on
   mimo_lane u_lane_0 (
     .eq_clk     (lane_clock[0]),
     .lane_rst_n (lane_reset_n[0]),
-    .tap_coef   (lane_tap_coef[0]),
-    .smp_x      (lane_sample_x[0]),
-    .smp_y      (lane_sample_y[0]),
-    .ctl_valid  (lane_valid[0]),
-    .ctl_half   (lane_half[0]),
-    .ctl_mode   (lane_mode[0]),
-    .ctl_format (lane_format[0]),
+    .tap_coef   (column_tap_coef[0]),
+    .smp_x      (column_sample_x[0][HALF_TAPS-1:0]),
+    .smp_y      (column_sample_y[0][HALF_TAPS-1:0]),
+    .ctl_valid  (column_valid[0]),
+    .ctl_half   (column_half[0]),
+    .ctl_mode   (column_mode[0]),
+    .ctl_format (column_format[0]),
     .sym_x      (lane_symbol_x[0]),
     .sym_y      (lane_symbol_y[0]),
     .err_x      (lane_error_x[0]),
@@ -141,13 +141,13 @@ module mimo_bank
   mimo_lane u_lane_1 (
     .eq_clk     (lane_clock[1]),
     .lane_rst_n (lane_reset_n[1]),
-    .tap_coef   (lane_tap_coef[1]),
-    .smp_x      (lane_sample_x[1]),
-    .smp_y      (lane_sample_y[1]),
-    .ctl_valid  (lane_valid[1]),
-    .ctl_half   (lane_half[1]),
-    .ctl_mode   (lane_mode[1]),
-    .ctl_format (lane_format[1]),
+    .tap_coef   (column_tap_coef[0]),
+    .smp_x      (column_sample_x[0][HALF_TAPS+1:2]),
+    .smp_y      (column_sample_y[0][HALF_TAPS+1:2]),
+    .ctl_valid  (column_valid[0]),
+    .ctl_half   (column_half[0]),
+    .ctl_mode   (column_mode[0]),
+    .ctl_format (column_format[0]),
     .sym_x      (lane_symbol_x[1]),
     .sym_y      (lane_symbol_y[1]),
     .err_x      (lane_error_x[1]),
@@ -160,13 +160,13 @@ module mimo_bank
   mimo_lane u_lane_2 (
     .eq_clk     (lane_clock[2]),
     .lane_rst_n (lane_reset_n[2]),
-    .tap_coef   (lane_tap_coef[2]),
-    .smp_x      (lane_sample_x[2]),
-    .smp_y      (lane_sample_y[2]),
-    .ctl_valid  (lane_valid[2]),
-    .ctl_half   (lane_half[2]),
-    .ctl_mode   (lane_mode[2]),
-    .ctl_format (lane_format[2]),
+    .tap_coef   (column_tap_coef[1]),
+    .smp_x      (column_sample_x[1][HALF_TAPS-1:0]),
+    .smp_y      (column_sample_y[1][HALF_TAPS-1:0]),
+    .ctl_valid  (column_valid[1]),
+    .ctl_half   (column_half[1]),
+    .ctl_mode   (column_mode[1]),
+    .ctl_format (column_format[1]),
     .sym_x      (lane_symbol_x[2]),
     .sym_y      (lane_symbol_y[2]),
     .err_x      (lane_error_x[2]),
@@ -179,13 +179,13 @@ module mimo_bank
   mimo_lane u_lane_3 (
     .eq_clk     (lane_clock[3]),
     .lane_rst_n (lane_reset_n[3]),
-    .tap_coef   (lane_tap_coef[3]),
-    .smp_x      (lane_sample_x[3]),
-    .smp_y      (lane_sample_y[3]),
-    .ctl_valid  (lane_valid[3]),
-    .ctl_half   (lane_half[3]),
-    .ctl_mode   (lane_mode[3]),
-    .ctl_format (lane_format[3]),
+    .tap_coef   (column_tap_coef[1]),
+    .smp_x      (column_sample_x[1][HALF_TAPS+1:2]),
+    .smp_y      (column_sample_y[1][HALF_TAPS+1:2]),
+    .ctl_valid  (column_valid[1]),
+    .ctl_half   (column_half[1]),
+    .ctl_mode   (column_mode[1]),
+    .ctl_format (column_format[1]),
     .sym_x      (lane_symbol_x[3]),
     .sym_y      (lane_symbol_y[3]),
     .err_x      (lane_error_x[3]),
@@ -198,13 +198,13 @@ module mimo_bank
   mimo_lane u_lane_4 (
     .eq_clk     (lane_clock[4]),
     .lane_rst_n (lane_reset_n[4]),
-    .tap_coef   (lane_tap_coef[4]),
-    .smp_x      (lane_sample_x[4]),
-    .smp_y      (lane_sample_y[4]),
-    .ctl_valid  (lane_valid[4]),
-    .ctl_half   (lane_half[4]),
-    .ctl_mode   (lane_mode[4]),
-    .ctl_format (lane_format[4]),
+    .tap_coef   (column_tap_coef[2]),
+    .smp_x      (column_sample_x[2][HALF_TAPS-1:0]),
+    .smp_y      (column_sample_y[2][HALF_TAPS-1:0]),
+    .ctl_valid  (column_valid[2]),
+    .ctl_half   (column_half[2]),
+    .ctl_mode   (column_mode[2]),
+    .ctl_format (column_format[2]),
     .sym_x      (lane_symbol_x[4]),
     .sym_y      (lane_symbol_y[4]),
     .err_x      (lane_error_x[4]),
@@ -217,13 +217,13 @@ module mimo_bank
   mimo_lane u_lane_5 (
     .eq_clk     (lane_clock[5]),
     .lane_rst_n (lane_reset_n[5]),
-    .tap_coef   (lane_tap_coef[5]),
-    .smp_x      (lane_sample_x[5]),
-    .smp_y      (lane_sample_y[5]),
-    .ctl_valid  (lane_valid[5]),
-    .ctl_half   (lane_half[5]),
-    .ctl_mode   (lane_mode[5]),
-    .ctl_format (lane_format[5]),
+    .tap_coef   (column_tap_coef[2]),
+    .smp_x      (column_sample_x[2][HALF_TAPS+1:2]),
+    .smp_y      (column_sample_y[2][HALF_TAPS+1:2]),
+    .ctl_valid  (column_valid[2]),
+    .ctl_half   (column_half[2]),
+    .ctl_mode   (column_mode[2]),
+    .ctl_format (column_format[2]),
     .sym_x      (lane_symbol_x[5]),
     .sym_y      (lane_symbol_y[5]),
     .err_x      (lane_error_x[5]),
@@ -236,13 +236,13 @@ module mimo_bank
   mimo_lane u_lane_6 (
     .eq_clk     (lane_clock[6]),
     .lane_rst_n (lane_reset_n[6]),
-    .tap_coef   (lane_tap_coef[6]),
-    .smp_x      (lane_sample_x[6]),
-    .smp_y      (lane_sample_y[6]),
-    .ctl_valid  (lane_valid[6]),
-    .ctl_half   (lane_half[6]),
-    .ctl_mode   (lane_mode[6]),
-    .ctl_format (lane_format[6]),
+    .tap_coef   (column_tap_coef[3]),
+    .smp_x      (column_sample_x[3][HALF_TAPS-1:0]),
+    .smp_y      (column_sample_y[3][HALF_TAPS-1:0]),
+    .ctl_valid  (column_valid[3]),
+    .ctl_half   (column_half[3]),
+    .ctl_mode   (column_mode[3]),
+    .ctl_format (column_format[3]),
     .sym_x      (lane_symbol_x[6]),
     .sym_y      (lane_symbol_y[6]),
     .err_x      (lane_error_x[6]),
@@ -255,13 +255,13 @@ module mimo_bank
   mimo_lane u_lane_7 (
     .eq_clk     (lane_clock[7]),
     .lane_rst_n (lane_reset_n[7]),
-    .tap_coef   (lane_tap_coef[7]),
-    .smp_x      (lane_sample_x[7]),
-    .smp_y      (lane_sample_y[7]),
-    .ctl_valid  (lane_valid[7]),
-    .ctl_half   (lane_half[7]),
-    .ctl_mode   (lane_mode[7]),
-    .ctl_format (lane_format[7]),
+    .tap_coef   (column_tap_coef[3]),
+    .smp_x      (column_sample_x[3][HALF_TAPS+1:2]),
+    .smp_y      (column_sample_y[3][HALF_TAPS+1:2]),
+    .ctl_valid  (column_valid[3]),
+    .ctl_half   (column_half[3]),
+    .ctl_mode   (column_mode[3]),
+    .ctl_format (column_format[3]),
     .sym_x      (lane_symbol_x[7]),
     .sym_y      (lane_symbol_y[7]),
     .err_x      (lane_error_x[7]),

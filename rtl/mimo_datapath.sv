@@ -26,16 +26,16 @@ module mimo_datapath
   output logic [7:0]                                 cr_tag,
   output logic [LANES*4*SYMBOL_BITS-1:0]             cr_data,
 
-  // lanes
-  output logic [LANES-1:0]                           lane_clock,
-  output logic [LANES-1:0]                           lane_reset_n,
-  output logic [LANES-1:0][HALF_COEF_WIDTH-1:0]      lane_tap_coef,
-  output logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]    lane_sample_x,
-  output logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]    lane_sample_y,
-  output logic [LANES-1:0]                           lane_valid,
-  output logic [LANES-1:0]                           lane_half,
-  output logic [LANES-1:0]                           lane_mode,
-  output logic [LANES-1:0]                           lane_format,
+  // lanes, the broadcast per column of two lanes
+  output logic [LANES-1:0]                                      lane_clock,
+  output logic [LANES-1:0]                                      lane_reset_n,
+  output logic [LANES/2-1:0][HALF_COEF_WIDTH-1:0]               column_tap_coef,
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_x,
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_y,
+  output logic [LANES/2-1:0]                                    column_valid,
+  output logic [LANES/2-1:0]                                    column_half,
+  output logic [LANES/2-1:0]                                    column_mode,
+  output logic [LANES/2-1:0]                                    column_format,
   input  logic [LANES-1:0][2*SYMBOL_BITS-1:0]        lane_symbol_x,
   input  logic [LANES-1:0][2*SYMBOL_BITS-1:0]        lane_symbol_y,
   input  logic [LANES-1:0][2*ERROR_CODE_BITS-1:0]    lane_error_x,
@@ -55,7 +55,7 @@ module mimo_datapath
     logic                           bank;
   } descriptor_t;
 
-  logic [13:-1] visit_at;
+  logic [14:-1] visit_at;
 
   // Stage i loads at the end of cycle 2i-2 and holds the visit in cycles 2i-1 and 2i.
   descriptor_t [DESCRIPTOR_STAGES-1:0] descriptor;
@@ -69,18 +69,18 @@ module mimo_datapath
 
   logic [WINDOW_SAMPLES-1:0][2*SAMPLE_BITS-1:0]            window_x;
   logic [WINDOW_SAMPLES-1:0][2*SAMPLE_BITS-1:0]            window_y;
-  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]    column_sample_x;
-  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]    column_sample_y;
+  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]    slice_sample_x;
+  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]    slice_sample_y;
 
   logic [LANES-1:0][2*ERROR_CODE_BITS-1:0] return_error_x;
   logic [LANES-1:0][2*ERROR_CODE_BITS-1:0] return_error_y;
 
-  // visit valid bits, cycle -1 to cycle 13
+  // visit valid bits, cycle -1 to cycle 14
   always_ff @(posedge clock) begin
     if (eq_reset)
       visit_at <= '0;
     else
-      visit_at <= {visit_at[12:-1], visit_valid};
+      visit_at <= {visit_at[13:-1], visit_valid};
   end
 
   // descriptor stages
@@ -111,8 +111,8 @@ module mimo_datapath
     .stage_data          (stage_data),
     .window_x            (window_x),
     .window_y            (window_y),
-    .column_sample_x     (column_sample_x),
-    .column_sample_y     (column_sample_y)
+    .slice_sample_x      (slice_sample_x),
+    .slice_sample_y      (slice_sample_y)
   );
 
   mimo_tap_store u_tap_store (
@@ -138,15 +138,15 @@ module mimo_datapath
     .visit_mode      (descriptor[1].mode),
     .visit_format    (descriptor[1].format),
     .read_taps       (read_taps),
-    .column_sample_x (column_sample_x),
-    .column_sample_y (column_sample_y),
-    .lane_tap_coef   (lane_tap_coef),
-    .lane_sample_x   (lane_sample_x),
-    .lane_sample_y   (lane_sample_y),
-    .lane_valid      (lane_valid),
-    .lane_half       (lane_half),
-    .lane_mode       (lane_mode),
-    .lane_format     (lane_format)
+    .slice_sample_x  (slice_sample_x),
+    .slice_sample_y  (slice_sample_y),
+    .column_coef     (column_tap_coef),
+    .column_x        (column_sample_x),
+    .column_y        (column_sample_y),
+    .column_valid    (column_valid),
+    .column_half     (column_half),
+    .column_mode     (column_mode),
+    .column_format   (column_format)
   );
 
   mimo_symbol_collect u_symbol_collect (

@@ -8,7 +8,7 @@ module mimo_lane_gates
   input  logic               clock,
   input  logic               eq_reset,
   input  logic               scan_en,
-  input  logic [13:-1]       visit_at,
+  input  logic [14:-1]       visit_at,
   output logic [LANES-1:0]   lane_clock,
   output logic [LANES-1:0]   lane_reset_n
 );

@@ -7,14 +7,14 @@ module mimo_sample_feed
 (
   input  logic                                                       clock,
   input  logic                                                       scan_en,
-  input  logic [13:-1]                                               visit_at,
+  input  logic [14:-1]                                               visit_at,
   input  logic [$clog2(SUBCARRIERS)-1:0]                             window_subcarrier,
   input  logic                                                       window_history_zero,
   input  logic [BLOCK_BITS-1:0]                                      stage_data,
   output logic [WINDOW_SAMPLES-1:0][2*SAMPLE_BITS-1:0]               window_x,
   output logic [WINDOW_SAMPLES-1:0][2*SAMPLE_BITS-1:0]               window_y,
-  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]       column_sample_x,
-  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]       column_sample_y
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]       slice_sample_x,
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]       slice_sample_y
 );
 
   localparam int PAIR_BITS = 2 * SAMPLE_BITS;
@@ -39,6 +39,8 @@ module mimo_sample_feed
   logic [HISTORY_SAMPLES-1:0][PAIR_BITS-1:0] history_y [SUBCARRIERS];
   logic [HISTORY_SAMPLES-1:0][PAIR_BITS-1:0] older_x;
   logic [HISTORY_SAMPLES-1:0][PAIR_BITS-1:0] older_y;
+  logic [WINDOW_SAMPLES-1:0][PAIR_BITS-1:0]  window_x_stored;
+  logic [WINDOW_SAMPLES-1:0][PAIR_BITS-1:0]  window_y_stored;
 
   // block registers
   mimo_icg u_first_block_gate (
@@ -73,7 +75,9 @@ module mimo_sample_feed
     end
   end
 
-  // history per subcarrier
+  // History per subcarrier. The history and window registers keep the complement of their samples,
+  // because the kit's flop has only an inverted output: the block registers then feed them, and they
+  // feed their own loads, without an inverter.
   for (genvar s = 0; s < SUBCARRIERS; s++) begin : g_history
     assign history_load[s] = visit_at[1] && window_subcarrier == s;
 
@@ -88,12 +92,12 @@ module mimo_sample_feed
     logic [HISTORY_SAMPLES-1:0][PAIR_BITS-1:0] stored_y;
 
     always_ff @(posedge history_clock[s]) begin
-      stored_x <= new_x[NEW_SAMPLES-1 -: HISTORY_SAMPLES];
-      stored_y <= new_y[NEW_SAMPLES-1 -: HISTORY_SAMPLES];
+      stored_x <= ~new_x[NEW_SAMPLES-1 -: HISTORY_SAMPLES];
+      stored_y <= ~new_y[NEW_SAMPLES-1 -: HISTORY_SAMPLES];
     end
 
-    assign history_x[s] = stored_x;
-    assign history_y[s] = stored_y;
+    assign history_x[s] = ~stored_x;
+    assign history_y[s] = ~stored_y;
   end
 
   // zero history for the first visit after activation
@@ -115,15 +119,18 @@ module mimo_sample_feed
   );
 
   always_ff @(posedge window_clock) begin
-    window_x <= {new_x, older_x};
-    window_y <= {new_y, older_y};
+    window_x_stored <= ~{new_x, older_x};
+    window_y_stored <= ~{new_y, older_y};
   end
+
+  assign window_x = ~window_x_stored;
+  assign window_y = ~window_y_stored;
 
   // column slices, half A in cycle 2 and half B in cycle 3
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     for (genvar i = 0; i < COLUMN_SAMPLES; i++) begin : g_sample
-      assign column_sample_x[c][i] = visit_at[3] ? window_x[4*c + HALF_TAPS + i] : window_x[4*c + i];
-      assign column_sample_y[c][i] = visit_at[3] ? window_y[4*c + HALF_TAPS + i] : window_y[4*c + i];
+      assign slice_sample_x[c][i] = visit_at[3] ? window_x[4*c + HALF_TAPS + i] : window_x[4*c + i];
+      assign slice_sample_y[c][i] = visit_at[3] ? window_y[4*c + HALF_TAPS + i] : window_y[4*c + i];
     end
   end
 

@@ -7,7 +7,7 @@ module mimo_symbol_collect
   input  logic                                        clock,
   input  logic                                        eq_reset,
   input  logic                                        scan_en,
-  input  logic [13:-1]                                visit_at,
+  input  logic [14:-1]                                visit_at,
   input  logic [$clog2(SUBCARRIERS)-1:0]              output_subcarrier,
   input  logic [4:0]                                  output_count,
   input  logic [LANES-1:0][2*SYMBOL_BITS-1:0]         lane_symbol_x,
@@ -28,6 +28,7 @@ module mimo_symbol_collect
 
   logic [LANES-1:0][2*SYMBOL_BITS-1:0] return_symbol_x;
   logic [LANES-1:0][2*SYMBOL_BITS-1:0] return_symbol_y;
+  logic [LANES*4*SYMBOL_BITS-1:0]      cr_data_stored;
 
   // column return registers
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -64,17 +65,25 @@ module mimo_symbol_collect
     .gated_clock (output_clock)
   );
 
+  // The output register keeps the complement of the symbols, because the kit's flop has only an inverted
+  // output: the return registers then feed it, and it feeds the pins, without an inverter.
   always_ff @(posedge output_clock) begin
-    cr_tag <= {output_count, output_subcarrier};
     for (int l = 0; l < LANES; l++)
-      cr_data[l*4*SYMBOL_BITS +: 4*SYMBOL_BITS] <= {return_symbol_y[l], return_symbol_x[l]};
+      cr_data_stored[l*4*SYMBOL_BITS +: 4*SYMBOL_BITS] <= ~{return_symbol_y[l], return_symbol_x[l]};
   end
 
+  assign cr_data = ~cr_data_stored;
+
+  // cr_valid and cr_tag are control outputs, so they reset and run on the ungated clock
   always_ff @(posedge clock) begin
-    if (eq_reset)
+    if (eq_reset) begin
       cr_valid <= 1'b0;
-    else
+      cr_tag <= '0;
+    end else begin
       cr_valid <= visit_at[11];
+      if (visit_at[11])
+        cr_tag <= {output_count, output_subcarrier};
+    end
   end
 
 endmodule

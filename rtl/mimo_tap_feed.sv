@@ -1,25 +1,26 @@
 // Tap feed: rounds each half-set to 8-bit coefficients at the store output register and broadcasts it
 // with the column's samples and the visit control through four column registers, one per column of
-// lanes. Half A is at the lane pins in cycle 3 and half B in cycle 4.
+// lanes, each of which drives the pins of its two lanes. Half A is at the lane pins in cycle 3 and half B
+// in cycle 4.
 module mimo_tap_feed
   import mimo_pkg::*;
 (
   input  logic                                                  clock,
   input  logic                                                  eq_reset,
   input  logic                                                  scan_en,
-  input  logic [13:-1]                                          visit_at,
+  input  logic [14:-1]                                          visit_at,
   input  logic                                                  visit_mode,
   input  logic                                                  visit_format,
   input  logic [HALF_TAP_WIDTH-1:0]                             read_taps,
-  input  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_x,
-  input  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_sample_y,
-  output logic [LANES-1:0][HALF_COEF_WIDTH-1:0]                 lane_tap_coef,
-  output logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]               lane_sample_x,
-  output logic [LANES-1:0][LANE_SAMPLE_WIDTH-1:0]               lane_sample_y,
-  output logic [LANES-1:0]                                      lane_valid,
-  output logic [LANES-1:0]                                      lane_half,
-  output logic [LANES-1:0]                                      lane_mode,
-  output logic [LANES-1:0]                                      lane_format
+  input  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  slice_sample_x,
+  input  logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  slice_sample_y,
+  output logic [LANES/2-1:0][HALF_COEF_WIDTH-1:0]               column_coef,
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_x,
+  output logic [LANES/2-1:0][HALF_TAPS+1:0][2*SAMPLE_BITS-1:0]  column_y,
+  output logic [LANES/2-1:0]                                    column_valid,
+  output logic [LANES/2-1:0]                                    column_half,
+  output logic [LANES/2-1:0]                                    column_mode,
+  output logic [LANES/2-1:0]                                    column_format
 );
 
   localparam int COLUMNS = LANES / 2;
@@ -34,14 +35,6 @@ module mimo_tap_feed
   logic                       feed_half;
   logic                       feed_mode;
   logic                       feed_format;
-
-  logic [COLUMNS-1:0][HALF_COEF_WIDTH-1:0]              column_coef;
-  logic [COLUMNS-1:0][HALF_TAPS+1:0][PAIR_BITS-1:0]     column_x;
-  logic [COLUMNS-1:0][HALF_TAPS+1:0][PAIR_BITS-1:0]     column_y;
-  logic [COLUMNS-1:0]                                   column_half;
-  logic [COLUMNS-1:0]                                   column_mode;
-  logic [COLUMNS-1:0]                                   column_format;
-  logic [COLUMNS-1:0]                                   column_valid;
 
   // c = sat_8((t + 32) >>> 6)
   function automatic logic [COEF_BITS-1:0] round_tap(input logic [TAP_BITS-1:0] tap);
@@ -84,21 +77,24 @@ module mimo_tap_feed
     logic                                mode;
     logic                                format;
 
+    // The coefficients and the control keep their complement, because the kit's flop has only an
+    // inverted output: the store output register then feeds them, and they feed the lane pins, without
+    // an inverter.
     always_ff @(posedge column_clock[c]) begin
-      coef <= feed_coef;
-      sample_x <= column_sample_x[c];
-      sample_y <= column_sample_y[c];
-      half <= feed_half;
-      mode <= feed_mode;
-      format <= feed_format;
+      coef <= ~feed_coef;
+      sample_x <= slice_sample_x[c];
+      sample_y <= slice_sample_y[c];
+      half <= !feed_half;
+      mode <= !feed_mode;
+      format <= !feed_format;
     end
 
-    assign column_coef[c] = coef;
+    assign column_coef[c] = ~coef;
     assign column_x[c] = sample_x;
     assign column_y[c] = sample_y;
-    assign column_half[c] = half;
-    assign column_mode[c] = mode;
-    assign column_format[c] = format;
+    assign column_half[c] = !half;
+    assign column_mode[c] = !mode;
+    assign column_format[c] = !format;
 
     // The valid bit stays on the ungated clock so that it falls after half B.
     logic valid;
@@ -111,20 +107,6 @@ module mimo_tap_feed
     end
 
     assign column_valid[c] = valid;
-  end
-
-  // lane pins, north lane from the column's first samples and south lane two samples on
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    localparam int C = l / 2;
-    localparam int OFFSET = 2 * (l % 2);
-
-    assign lane_tap_coef[l] = column_coef[C];
-    assign lane_sample_x[l] = column_x[C][OFFSET +: HALF_TAPS];
-    assign lane_sample_y[l] = column_y[C][OFFSET +: HALF_TAPS];
-    assign lane_valid[l] = column_valid[C];
-    assign lane_half[l] = column_half[C];
-    assign lane_mode[l] = column_mode[C];
-    assign lane_format[l] = column_format[C];
   end
 
 endmodule

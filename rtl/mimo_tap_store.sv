@@ -1,12 +1,13 @@
-// Tap store: ten macros side by side, one half-set per row at {subcarrier, bank, half}. A visit reads half
-// A in cycle 0 and half B in cycle 1 from its bank, and the first visit after activation sees the centre
-// spike in place of the read data. The update engine's write-back uses the write port.
+// Tap store: its macros side by side, one half-set per row at {subcarrier, bank, half}. A visit reads half A
+// in cycle 0 and half B in cycle 1 from its bank, and the first visit after activation sees the centre spike
+// in place of the read data. The update engine writes the new taps back through the write port in cycles
+// 14 and 15.
 module mimo_tap_store
   import mimo_pkg::*;
 (
   input  logic                               clock,
   input  logic                               eq_reset,
-  input  logic [13:-1]                       visit_at,
+  input  logic [14:-1]                       visit_at,
   input  logic [$clog2(SUBCARRIERS)-1:0]     read_subcarrier,
   input  logic                               read_bank,
   input  logic                               read_spike,

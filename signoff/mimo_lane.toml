@@ -16,6 +16,23 @@ sdc = ["constraints/mimo_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/mimo_lane.shift.sdc"]
 
+# Lane port budgets, the project's own split of each period with the spine (see constraints/mimo_lane.func.sdc)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3555]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

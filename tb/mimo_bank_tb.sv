@@ -38,9 +38,9 @@ module mimo_bank_tb;
 
   // ports
   logic         eq_clk = 0;
-  logic         eq_rst_n = 0;
+  logic         eq_rst_n = 1;
   logic         ch_clk = 0;
-  logic         ch_rst_n = 0;
+  logic         ch_rst_n = 1;
   logic         ch_valid = 0;
   logic [7:0]   ch_tag = '0;
   logic [191:0] ch_data = '0;
@@ -634,6 +634,11 @@ module mimo_bank_tb;
       activations_sent[s] = 0;
       mask_sent[s] = 0;
     end
+    // Both resets fall before the first clock edge, so the reset synchronizers clear on that edge of the
+    // reset itself and not on a clock edge from whatever state the simulator started in.
+    #0.001;
+    eq_rst_n = 0;
+    ch_rst_n = 0;
     configure_run();
     if (phase_count > 0)
       load_vectors();

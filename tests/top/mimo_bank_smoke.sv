@@ -13,6 +13,7 @@ module mimo_bank_smoke #(
   timeprecision 100fs;
 
   localparam int VISITS = BLOCKS / 2;
+  localparam int CENTRE = mimo_pkg::TAPS / 2;
 
   logic         eq_clk = 1'b0;
   logic         ch_clk = 1'b0;
@@ -63,11 +64,11 @@ module mimo_bank_smoke #(
 
   // window sample w[i] of the first visit, with zero history
   function automatic logic signed [6:0] first_window(input int p, input int i, input int c);
-    if (i < 6)
+    if (i < mimo_pkg::HISTORY_SAMPLES)
       return '0;
-    if (i < 14)
-      return 7'(sample(blocks[0], p, i - 6, c));
-    return 7'(sample(blocks[1], p, i - 14, c));
+    if (i < mimo_pkg::HISTORY_SAMPLES + 8)
+      return 7'(sample(blocks[0], p, i - mimo_pkg::HISTORY_SAMPLES, c));
+    return 7'(sample(blocks[1], p, i - mimo_pkg::HISTORY_SAMPLES - 8, c));
   endfunction
 
   // a constellation point with a little noise, or any sample
@@ -108,9 +109,10 @@ module mimo_bank_smoke #(
         for (int k = 0; k < 8; k++) begin
           for (int p = 0; p < 2; p++) begin
             for (int c = 0; c < 2; c++) begin
-              if ($signed(cr_data[28*k + 14*p + 7*c +: 7]) != first_window(p, 2*k + 4, c)) begin
+              // the centre spike passes the sample under the centre tap
+              if ($signed(cr_data[28*k + 14*p + 7*c +: 7]) != first_window(p, 2*k + CENTRE, c)) begin
                 $display("FAIL: lane %0d polarization %0d component %0d is %0d, expected %0d", k, p, c,
-                         $signed(cr_data[28*k + 14*p + 7*c +: 7]), first_window(p, 2*k + 4, c));
+                         $signed(cr_data[28*k + 14*p + 7*c +: 7]), first_window(p, 2*k + CENTRE, c));
                 errors++;
               end
             end
@@ -148,7 +150,7 @@ module mimo_bank_smoke #(
       idle_spine_edges++;
   end
 
-  always @(posedge u_bank.u_datapath.u_update_engine.hold_first_clock) begin
+  always @(posedge u_bank.u_datapath.u_update_engine.hold_a_clock[0]) begin
     if (idle_window)
       idle_spine_edges++;
   end
