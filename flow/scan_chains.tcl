@@ -225,7 +225,7 @@ proc scan_enable_tree {} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
       insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
+        -buffer_name scan_enable_buffer_${level}_$index -net_name scan_enable_net_${level}_$index
       incr index
     }
     puts "Scan enable tree level $level: $index buffers"
