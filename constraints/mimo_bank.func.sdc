@@ -70,8 +70,9 @@ set_input_delay {*}[at_mean_arrival ch_clk] -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}[at_mean_arrival ch_clk] -max 250 [get_ports {scan_out[32]}]
 set_output_delay {*}[at_mean_arrival ch_clk] -min 0 [get_ports {scan_out[32]}]
 # scan_clk is stopped in this mode, and the clock muxes keep it from every
-# register.
-set_input_delay -clock eq_clk 0 [get_ports scan_clk]
+# register. It gets the quarter period of the other scan ports.
+set_input_delay {*}[at_mean_arrival eq_clk] -max [expr {0.25 * $eq_period}] [get_ports scan_clk]
+set_input_delay {*}[at_mean_arrival eq_clk] -min 0 [get_ports scan_clk]
 
 # Resets
 set_input_delay -clock eq_clk 0 [get_ports eq_rst_n]

@@ -40,8 +40,11 @@ set_output_delay {*}[at_mean_arrival scan_clk] -max 1000 $tester_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $tester_outputs
 
 # eq_clk and ch_clk are stopped in this mode, and the clock muxes keep them
-# from every register.
-set_input_delay -clock scan_clk 0 [get_ports {eq_clk ch_clk}]
+# from every register. They get the tester's budget like the other quiet
+# inputs.
+set stopped_clocks [get_ports {eq_clk ch_clk}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 1000 $stopped_clocks
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $stopped_clocks
 
 # Resets
 set_input_delay -clock scan_clk 0 [get_ports {eq_rst_n ch_rst_n}]

@@ -193,7 +193,8 @@ Output
      - Y-polarization Q
 
 ``cr_tag[2:0]`` is the subcarrier and ``cr_tag[7:3]`` the low five bits of its visit counter, which is 0 for the
-first visit after activation. Visits leave in wheel order. Within one subcarrier they leave in stream order,
+first visit after activation. ``cr_tag`` and ``cr_data`` hold their values between visits. ``cr_tag`` is 0 from
+``eq_rst_n`` until the first visit after it, and ``cr_data`` is undefined until then. Visits leave in wheel order. Within one subcarrier they leave in stream order,
 16 cycles or more apart. ``cr_valid`` is high at most once every two cycles. There is no back-pressure.
 
 Throughput

@@ -42,7 +42,7 @@ run table entry below says that a reset comes before it.
 Runs
 ----
 
-Each run is ``+test=NAME``. All runs use ``eq_clk`` at 888.8 ps. The bench ends each run with ``BENCH PASS``
+Each run is ``+test=NAME``. All runs but ``scan`` use ``eq_clk`` at 888.8 ps. The bench ends each run with ``BENCH PASS``
 only when every expected entry flagged as required was seen, nothing unexpected came out, and the watchdog
 did not fire.
 
@@ -99,6 +99,11 @@ did not fire.
      - one phase: subcarrier 1 sees a 45 degree polarization rotation with noise, CMA then DD; the generator
        checks in the model that the two outputs separate the two polarizations
      - second review case 1
+   * - ``scan``
+     - stopped
+     - the vectors of ``bringup`` with ``scan_mode`` = 1 and ``scan_en`` = 0: ``scan_clk`` at 4000 ps clocks both
+       domains through the clock muxes, while ``eq_clk`` and ``ch_clk`` stay low
+     - the clock muxes
 
 In runs with a reset, the phase that a reset cuts is checked as a prefix, and a phase sent after a reset is
 checked in full. The bench sends the first transfer of a phase after a reset in the first cycle after the

@@ -30,6 +30,38 @@ lef = "build/flow/mimo_lane/mimo_lane.lef"
 gds = "build/flow/mimo_lane/final.gds"
 lib = { slow = "build/flow/mimo_lane/mimo_lane_slow.lib", fast = "build/flow/mimo_lane/mimo_lane_fast.lib", typical = "build/flow/mimo_lane/mimo_lane_typical.lib" }
 
+# Ports that are quiet in a mode still get a budget, so that every input and output is constrained in both
+# modes; these are the project's own, beside the specification's entries for the active interfaces.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2222]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2222]
+
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_ns = [0.0, 0.2222]
+
+[[timing.port]]
+name = "ch_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "eq_clk"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing is at SS unless a column says otherwise.
+"ideal" marks timing with ideal clocks before the clock tree. Areas are standard-cell areas without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - lane-synth-taps8
+     - commit 4baeccb
+     - lane
+     - synthesis
+     - +65.6 ideal, no wires
+     - 0
+     - 
+     - 
+     - 
+     - 33,793
+     - 4,014.2
+   * - lane-synth-taps6
+     - commit 4baeccb, TAPS 6 in a scratch copy
+     - lane
+     - synthesis
+     - +59.9 ideal, no wires
+     - 0
+     - 
+     - 
+     - 
+     - 26,393
+     - 3,103.5
+   * - place-a
+     - working tree of 06:35, between commits 18ed51d and 0620f00
+     - lane
+     - detailed placement
+     - +68.5 ideal
+     - 0
+     - +12.4 ideal
+     - 
+     - 
+     - 21,959
+     - 2,849
+   * - place-a
+     - working tree of 06:35
+     - top
+     - global route
+     - +7.4 ideal
+     - 0
+     - 
+     - 0
+     - 
+     - 41,440
+     - 6,879.5
+   * - route-b
+     - lane RTL of commit 18ed51d, flow of 07:00 to 07:30
+     - lane
+     - GDS and abstract
+     - +37.5
+     - 0
+     - +45.8 (SS), +17.5 (FF)
+     - 0
+     - 0
+     - 23,663
+     - 2,995.7
+   * - signoff-lane-1
+     - route-b
+     - lane
+     - full sign-off run
+     - +37.5
+     - 0
+     - +17.5
+     - 
+     - 0 (deck)
+     - 21,133 (synthesis)
+     - 2,995.7
