@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],
@@ -79,7 +79,8 @@
       "+test=ch_reset",
       "+test=overlap",
       "+test=deactivate",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,7 +64,8 @@
       "+test=ch_reset",
       "+test=overlap",
       "+test=deactivate",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,7 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement by the flow's own script"

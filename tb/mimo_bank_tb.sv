@@ -16,9 +16,11 @@ module mimo_bank_tb;
   localparam int WHEEL_CYCLES = 16;
   localparam int LATE_OUTPUT_LIMIT = 40;
   localparam real CH_CLOCK_OFFSET = 0.3;
+  localparam real SCAN_PERIOD = 4.0;
 
   // first accepted cycle after a reset
   // A window counts ch_clk rising edges after the release, and a transfer is placed by the edge that samples it.
+  // In the scan run the windows count scan_clk edges, which now clock both domains.
   // Transfers of a phase cut by the reset stop before the window opens, and the next phase starts at the edge
   // after the window closes.
   localparam int CH_WINDOW_FIRST = 11;
@@ -53,6 +55,15 @@ module mimo_bank_tb;
   logic [35:0]  scan_in = '0;
   logic [35:0]  scan_out;
 
+  // clock of each domain as the bench sees it
+  // The scan run stops eq_clk and ch_clk, so both domains run on scan_clk through the clock muxes at the roots.
+  bit   scan_run = 0;
+  logic eq_domain_clk;
+  logic ch_domain_clk;
+
+  assign eq_domain_clk = scan_run ? scan_clk : eq_clk;
+  assign ch_domain_clk = scan_run ? scan_clk : ch_clk;
+
   mimo_bank dut (
     .eq_clk    (eq_clk),
     .eq_rst_n  (eq_rst_n),
@@ -73,6 +84,8 @@ module mimo_bank_tb;
 
   // run settings
   string         test_name = "";
+  string         case_name = "";
+  string         edge_clock = "ch_clk";
   real           eq_period = 0.8888;
   real           ch_period = 1.0;
   int            phase_count = 1;
@@ -144,7 +157,7 @@ module mimo_bank_tb;
     int edge_count;
     edge_count = 0;
     wait (settings_ready);
-    forever begin
+    if (!scan_run) forever begin
       edge_count++;
       #(edge_count * eq_period / 2.0 - $realtime);
       eq_clk = !eq_clk;
@@ -156,18 +169,29 @@ module mimo_bank_tb;
     edge_count = 0;
     wait (settings_ready);
     #(CH_CLOCK_OFFSET);
-    forever begin
+    if (!scan_run) forever begin
       edge_count++;
       #(CH_CLOCK_OFFSET + edge_count * ch_period / 2.0 - $realtime);
       ch_clk = !ch_clk;
     end
   end
 
-  always @(posedge ch_clk)
+  initial begin : scan_clock
+    int edge_count;
+    edge_count = 0;
+    wait (settings_ready);
+    if (scan_run) forever begin
+      edge_count++;
+      #(edge_count * SCAN_PERIOD / 2.0 - $realtime);
+      scan_clk = !scan_clk;
+    end
+  end
+
+  always @(posedge ch_domain_clk)
     ch_edges <= ch_edges + 1;
 
   // eq reset age, for the outputs that a reset must cut off
-  always @(posedge eq_clk)
+  always @(posedge eq_domain_clk)
     if (!eq_rst_n)
       eq_reset_edges <= eq_reset_edges + 1;
     else
@@ -179,6 +203,7 @@ module mimo_bank_tb;
       action_after[p] = NO_RESET;
     phase_count = 1;
     ch_period = 1.0;
+    case_name = test_name;
     case (test_name)
       "workload": begin
         figure_name = "sustained_mbaud";
@@ -190,6 +215,14 @@ module mimo_bank_tb;
         figure_minimum = 4500;
       end
       "idle", "bringup", "deactivate", "rotation": ;
+      "scan": begin
+        case_name = "bringup";
+        scan_run = 1;
+        edge_clock = "scan_clk";
+        scan_mode = 1;
+        eq_period = SCAN_PERIOD;
+        ch_period = SCAN_PERIOD;
+      end
       "sparse":
         phase_count = 2;
       "eq_reset": begin
@@ -223,7 +256,7 @@ module mimo_bank_tb;
     string file_names [2] = '{"stimulus.hex", "expected.hex"};
     int handle;
     int phase;
-    folder = {"tests/cases/", test_name};
+    folder = {"tests/cases/", case_name};
     foreach (file_names[f]) begin
       handle = $fopen({folder, "/", file_names[f]}, "r");
       if (handle == 0)
@@ -273,8 +306,10 @@ module mimo_bank_tb;
       if (expected[i][240])
         required_left++;
     end
-    $display("run %s: %0d transfers, %0d expected outputs (%0d required), eq_clk %0.4f ns, ch_clk %0.4f ns",
-             test_name, stimulus_count, expected_count, required_left, eq_period, ch_period);
+    $display("run %s: %0d transfers, %0d expected outputs (%0d required), %s", test_name, stimulus_count,
+             expected_count, required_left,
+             scan_run ? $sformatf("scan_clk %0.4f ns, eq_clk and ch_clk stopped", SCAN_PERIOD) :
+                        $sformatf("eq_clk %0.4f ns, ch_clk %0.4f ns", eq_period, ch_period));
   endtask
 
   // transfers
@@ -286,14 +321,14 @@ module mimo_bank_tb;
   endfunction
 
   task automatic drive_idle();
-    @(negedge ch_clk);
+    @(negedge ch_domain_clk);
     drive(0, 0, 0);
   endtask
 
   // Drives idle cycles up to the given edge and the transfer at it, or reports that the edge has passed.
   task automatic drive_at(input int sample_edge, input logic [7:0] tag, input logic [191:0] data, output bit on_time);
     forever begin
-      @(negedge ch_clk);
+      @(negedge ch_domain_clk);
       if (ch_edges + 1 >= sample_edge)
         break;
       drive(0, 0, 0);
@@ -315,10 +350,10 @@ module mimo_bank_tb;
     if (sample_edge > 0) begin
       drive_at(sample_edge, tag, data, sent);
       if (!sent)
-        fail($sformatf("transfer %0d missed ch_clk edge %0d", index, sample_edge));
+        fail($sformatf("transfer %0d missed %s edge %0d", index, edge_clock, sample_edge));
     end else begin
       for (int cycle = 0; cycle <= gap; cycle++) begin
-        @(negedge ch_clk);
+        @(negedge ch_domain_clk);
         if (stop_at_window && window_known && ch_edges + 3 >= window_first_edge) begin
           drive(0, 0, 0);
           return;
@@ -351,26 +386,26 @@ module mimo_bank_tb;
 
   // resets
   task automatic hold_eq_reset(input int cycles);
-    @(negedge eq_clk);
+    @(negedge eq_domain_clk);
     eq_rst_n = 0;
-    $display("eq_rst_n asserted after ch_clk edge %0d", ch_edges);
+    $display("eq_rst_n asserted after %s edge %0d", edge_clock, ch_edges);
     repeat (cycles)
-      @(negedge eq_clk);
+      @(negedge eq_domain_clk);
   endtask
 
   task automatic hold_ch_reset(input int cycles);
-    @(negedge ch_clk);
+    @(negedge ch_domain_clk);
     ch_rst_n = 0;
-    $display("ch_rst_n asserted after ch_clk edge %0d", ch_edges);
+    $display("ch_rst_n asserted after %s edge %0d", edge_clock, ch_edges);
     repeat (cycles)
-      @(negedge ch_clk);
+      @(negedge ch_domain_clk);
   endtask
 
   // Records the window of a release that has just happened, keeping the earliest opening and latest close.
   task automatic note_release(input bit eq_side);
     int first;
     int accepted;
-    $display("%s released after ch_clk edge %0d", eq_side ? "eq_rst_n" : "ch_rst_n", ch_edges);
+    $display("%s released after %s edge %0d", eq_side ? "eq_rst_n" : "ch_rst_n", edge_clock, ch_edges);
     first = ch_edges + (eq_side ? EQ_WINDOW_FIRST : CH_WINDOW_FIRST);
     accepted = ch_edges + (eq_side ? EQ_WINDOW_LAST : CH_WINDOW_LAST) + 1;
     if (!window_known || first < window_first_edge)
@@ -383,7 +418,7 @@ module mimo_bank_tb;
   // The reset starts just after an output, so that the visits issued behind it are still in flight.
   task automatic apply_reset(input reset_action_t action, input int next_segment);
     for (int cycle = 0; cycle < 4 * WHEEL_CYCLES; cycle++) begin
-      @(negedge eq_clk);
+      @(negedge eq_domain_clk);
       if (cr_valid === 1'b1)
         break;
     end
@@ -405,11 +440,11 @@ module mimo_bank_tb;
         hold_eq_reset(2);
         hold_ch_reset(3);
         repeat (6)
-          @(negedge eq_clk);
+          @(negedge eq_domain_clk);
         eq_rst_n = 1;
         note_release(1);
         repeat (5)
-          @(negedge ch_clk);
+          @(negedge ch_domain_clk);
         ch_rst_n = 1;
         note_release(0);
       end
@@ -419,7 +454,7 @@ module mimo_bank_tb;
         ch_rst_n = 1;
         note_release(0);
         repeat (5)
-          @(negedge eq_clk);
+          @(negedge eq_domain_clk);
         eq_rst_n = 1;
         note_release(1);
       end
@@ -453,7 +488,7 @@ module mimo_bank_tb;
 
   task automatic send_probe_blocks(input int s);
     repeat (2) begin
-      @(negedge ch_clk);
+      @(negedge ch_domain_clk);
       drive(1, {5'd0, 3'(s)}, {16{12'h3c5}});
     end
   endtask
@@ -553,7 +588,7 @@ module mimo_bank_tb;
       outputs_matched++;
   endtask
 
-  always @(negedge eq_clk) begin
+  always @(negedge eq_domain_clk) begin
     if (eq_reset_edges > 0)
       wheel_known = 0;
     if (judging) begin
@@ -565,6 +600,41 @@ module mimo_bank_tb;
         last_output_cycle = eq_cycle;
       end
       previous_valid = (cr_valid === 1'b1);
+    end
+  end
+
+  // output between visits
+  // Every edge that sees eq_rst_n low clears cr_tag, so a visit cut off by the reset changes it without
+  // cr_valid. From then until the first visit after the release cr_tag must stay 0 and cr_data is undefined.
+  // Otherwise both outputs keep the last visit's values, through a ch_rst_n too.
+  bit           tag_cleared = 0;
+  bit           data_loaded = 0;
+  bit           output_known = 0;
+  logic [7:0]   held_tag;
+  logic [223:0] held_data;
+
+  always @(negedge eq_domain_clk) begin
+    if (judging) begin
+      if (eq_reset_edges > 0) begin
+        tag_cleared = 1;
+        data_loaded = 0;
+        if (cr_tag !== 8'd0)
+          fail($sformatf("cr_tag %h while eq_rst_n is low, expected 0", cr_tag));
+      end else if (cr_valid === 1'b1) begin
+        tag_cleared = 0;
+        data_loaded = 1;
+      end else begin
+        if (tag_cleared && cr_tag !== 8'd0)
+          fail($sformatf("cr_tag %h after the release of eq_rst_n and before the first visit, expected 0", cr_tag));
+        else if (!tag_cleared && output_known && cr_tag !== held_tag)
+          fail($sformatf("cr_tag changed from %h to %h between visits, with cr_valid low", held_tag, cr_tag));
+        if (data_loaded && cr_data !== held_data)
+          fail($sformatf("cr_data changed between visits, with cr_valid low\n  was %h\n  now %h", held_data,
+                         cr_data));
+      end
+      held_tag = cr_tag;
+      held_data = cr_data;
+      output_known = 1;
     end
   end
 
@@ -648,16 +718,16 @@ module mimo_bank_tb;
 
     // reset with clocks running
     repeat (4)
-      @(posedge eq_clk);
+      @(posedge eq_domain_clk);
     judging = 1;
     repeat (8)
-      @(posedge ch_clk);
+      @(posedge ch_domain_clk);
     window_known = 0;
     first_accepted_edge = 0;
-    @(negedge ch_clk);
+    @(negedge ch_domain_clk);
     ch_rst_n = 1;
     note_release(0);
-    @(negedge eq_clk);
+    @(negedge eq_domain_clk);
     eq_rst_n = 1;
     note_release(1);
 
@@ -670,7 +740,7 @@ module mimo_bank_tb;
         probe = probe_subcarrier(phase_segment[p]);
         if (probe >= 0)
           send_probe_packet(probe);
-        $display("phase %0d starts at ch_clk edge %0d", p, first_accepted_edge);
+        $display("phase %0d starts at %s edge %0d", p, edge_clock, first_accepted_edge);
         send(phase_first[p], first_accepted_edge, 0, sent);
         if (probe >= 0)
           send_probe_blocks(probe);
@@ -696,7 +766,7 @@ module mimo_bank_tb;
     // drain
     drain_start = eq_cycle;
     forever begin
-      @(negedge eq_clk);
+      @(negedge eq_domain_clk);
       if (required_left == 0 && eq_cycle - last_output_cycle >= QUIET_CYCLES && eq_cycle - drain_start >= QUIET_CYCLES)
         break;
       if (eq_cycle - drain_start >= DRAIN_LIMIT) begin

@@ -2,7 +2,7 @@
 # Verilator build and runs of the bank testbench, from the repository root: tb/run.sh [RUN ...]
 set -uo pipefail
 
-runs=(workload capacity idle bringup sparse eq_reset ch_reset overlap deactivate rotation)
+runs=(workload capacity idle bringup sparse eq_reset ch_reset overlap deactivate rotation scan)
 if [[ $# -gt 0 ]]; then
   runs=("$@")
 fi
