@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# The idle power check fails when the activities of the two runs are swapped, so that idle is the busy one.
+# usage: checks/tests/idle_power_fails.sh [WORK]   (ACTIVITY_DIR, BANK_NETLIST and LANE_NETLIST as for the check)
+set -uo pipefail
+work=${1:-build/checks/idle_power_fails}
+activity_dir=${ACTIVITY_DIR:-build/checks/idle_power}
+mkdir -p "$work"
+
+for run in workload idle; do
+  if [[ ! -f $activity_dir/$run.saif ]]; then
+    echo "FAIL: no activity $activity_dir/$run.saif; run checks/idle_activity.sh first"
+    exit 1
+  fi
+done
+ln -sf "$(realpath "$activity_dir/idle.saif")" "$work/workload.saif"
+ln -sf "$(realpath "$activity_dir/workload.saif")" "$work/idle.saif"
+
+if ACTIVITY_DIR=$work sta -no_init -exit checks/idle_power.tcl > "$work/check.log" 2>&1; then
+  echo "FAIL: the check passes with the runs swapped"
+  exit 1
+fi
+if ! grep -q '^MISS idle power is' "$work/check.log"; then
+  grep '^MISS' "$work/check.log" | head -5
+  echo "FAIL: the check failed for another reason"
+  exit 1
+fi
+grep '^MISS' "$work/check.log"
+echo "PASS: the check finds the busy idle run"
