@@ -11,21 +11,21 @@ LANE := $(FLOW)/mimo_lane
 BANK := $(FLOW)/mimo_bank
 SIGNOFF := build/signoff
 
-LANE_STAGES := floorplan pdn scan gplace dplace
-BANK_STAGES := floorplan pdn scan gplace dplace groute
+LANE_STAGES := floorplan pdn scan gplace dplace cts groute droute final
+BANK_STAGES := floorplan pdn scan gplace dplace cts groute droute final
 
 .PHONY: all ci test function-checks flow-checks \
         model-test vectors-check wrapper-test unit-test bench reset4 \
         lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-abstract \
         bank-synth $(addprefix bank-,$(BANK_STAGES)) \
-        lane-function bank-function lane-early bank-early floorplan-check \
-        signoff clean
+        lane-function bank-function lane-early bank-early bank-early-placed lane-abstract-placed floorplan-check \
+        clock-report signoff clean
 
-all: bank-groute
+all: clock-report
 
 # Checks that CI runs
 ci:
-	$(MAKE) -j2 function-checks flow-checks
+	$(MAKE) -j3 function-checks flow-checks
 
 test: ci
 
@@ -33,7 +33,7 @@ function-checks: vectors-check model-test wrapper-test unit-test reset4
 	$(MAKE) lane-function
 	$(MAKE) bank-function
 
-flow-checks: floorplan-check lane-early bank-early
+flow-checks: floorplan-check lane-early bank-early-placed
 
 # Model and vectors
 model-test:
@@ -82,7 +82,20 @@ lane-gplace: lane-scan
 lane-dplace: lane-gplace
 	flow/stage.sh mimo_lane dplace
 
-lane-abstract: lane-dplace
+lane-cts: lane-dplace
+	flow/stage.sh mimo_lane cts
+
+lane-groute: lane-cts
+	flow/stage.sh mimo_lane groute
+
+lane-droute: lane-groute
+	flow/stage.sh mimo_lane droute
+
+lane-final: lane-droute
+	flow/stage.sh mimo_lane final
+
+# Abstract and timing views of the routed lane, one session a corner
+lane-abstract: lane-final
 	flow/stage.sh mimo_lane abstract
 
 # Top flow, on the lane's abstract
@@ -104,14 +117,36 @@ bank-gplace: bank-scan
 bank-dplace: bank-gplace
 	flow/stage.sh mimo_bank dplace
 
-bank-groute: bank-dplace
+bank-cts: bank-dplace
+	flow/stage.sh mimo_bank cts
+
+bank-groute: bank-cts
 	flow/stage.sh mimo_bank groute
+
+bank-droute: bank-groute
+	flow/stage.sh mimo_bank droute
+
+bank-final: bank-droute
+	flow/stage.sh mimo_bank final
+
+# Gate arrivals, insertion and skew of eq_clk at SS and FF, and the report's
+# own bad-input test
+clock-report: bank-final
+	LEVEL=mimo_bank openroad -no_init -exit flow/clock_report.tcl
+	flow/tests/clock_report_fails.sh
 
 # Floorplan and scan targets on the placed lane, and the check's own bad-input test
 # CI takes the lane through detailed placement, which costs half a minute more than global placement.
 floorplan-check: lane-dplace
 	LEVEL=mimo_lane openroad -no_init -exit flow/check_floorplan.tcl
 	flow/tests/check_floorplan_fails.sh mimo_lane
+
+# Early views of the placed lane, for the top's synthesis in CI
+lane-abstract-placed: lane-dplace
+	for corner in slow typical fast; do \
+	  LEVEL=mimo_lane ABSTRACT_STAGE=dplace VIEW_CORNER=$$corner \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/abstract.tcl > $(LANE)/logs/abstract_placed.$$corner.log 2>&1 || exit 1; \
+	done
 
 # Constraints and taps before routing
 lane-early: lane-dplace
@@ -120,10 +155,47 @@ lane-early: lane-dplace
 bank-early: bank-synth
 	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v --out $(SIGNOFF)/mimo_bank.early
 
+bank-early-placed: lane-abstract-placed
+	flow/synth.sh mimo_bank
+	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v --out $(SIGNOFF)/mimo_bank.early
+
+# Project's own checks (outside CI; build/checks holds their work)
+CHECKS := build/checks
+FLAT_STAGE ?= dplace
+
+.PHONY: checks check-utilization check-slvt check-idle-power check-scan check-flat-timing
+
+checks: check-utilization check-slvt check-idle-power check-scan check-flat-timing
+
+check-utilization: lane-dplace bank-dplace
+	openroad -no_init -exit checks/utilization.tcl
+	checks/tests/utilization_fails.sh $(CHECKS)/utilization_fails
+
+check-slvt: lane-dplace bank-dplace
+	openroad -no_init -exit checks/slvt_share.tcl
+	checks/tests/slvt_share_fails.sh $(CHECKS)/slvt_share_fails
+
+check-idle-power: bank-synth
+	checks/idle_activity.sh $(CHECKS)/idle_power
+	sta -no_init -exit checks/idle_power.tcl
+	checks/tests/idle_power_fails.sh $(CHECKS)/idle_power_fails
+
+check-scan: lane-dplace bank-dplace
+	checks/scan_shift.sh $(CHECKS)/scan_shift
+	checks/tests/scan_shift_fails.sh $(CHECKS)/scan_shift_fails
+
+check-flat-timing: lane-dplace bank-dplace
+	mkdir -p $(CHECKS)/flat_timing
+	DB=$(LANE)/$(FLAT_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_lane.v openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(BANK)/$(FLAT_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_bank.v openroad -no_init -exit checks/write_netlist.tcl
+	sta -no_init -exit checks/flat_timing.tcl
+	checks/tests/flat_timing_fails.sh $(CHECKS)/flat_timing_fails
+
 # Full sign-off of both levels (hours; outside CI)
-signoff: bank-groute
+signoff: clock-report
 	signoff run signoff/mimo_lane.toml
 	signoff run signoff/mimo_bank.toml
+	$(MAKE) -k checks FLAT_STAGE=final
 
 clean:
 	rm -rf build/flow build/signoff build/bench build/tests

@@ -12,20 +12,32 @@ file mkdir $build_dir/reports
 # Kit views, at SS unless a stage asks for another corner
 # LVT comes first in synthesis, so flops and clock buffers are LVT.
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
-set kit_corner [dict get {slow SS typical TT fast FF} $view_corner]
 set vt_flavours {L R SL}
 set lib_dir $platform_dir/lib/NLDM
-set liberty_files {}
-set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {LVT RVT SLVT} {
-  dict for {kind suffix} $kit_libs {
-    lappend liberty_files $lib_dir/asap7sc7p5t_${kind}_${vt}_${kit_corner}_nldm_$suffix
-  }
-}
 set macro_names {fakeregfile_64x64 fakeregfile_32x46}
-foreach macro $macro_names {
-  lappend liberty_files $lib_dir/$macro.lib
+set lane_dir [expr {[info exists ::env(LANE_BUILD_DIR)] ? $::env(LANE_BUILD_DIR) : "build/flow/mimo_lane"}]
+
+proc liberty_files_at {corner} {
+  global lib_dir macro_names level lane_dir
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+  foreach vt {LVT RVT SLVT} {
+    dict for {kind suffix} $kit_libs {
+      lappend files $lib_dir/asap7sc7p5t_${kind}_${vt}_${kit_corner}_nldm_$suffix
+    }
+  }
+  # The macros have only a typical view, which every corner reads.
+  foreach macro $macro_names {
+    lappend files $lib_dir/$macro.lib
+  }
+  if {$level eq "mimo_bank"} {
+    lappend files $lane_dir/mimo_lane_$corner.lib
+  }
+  return $files
 }
+set liberty_files [liberty_files_at $view_corner]
+
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_flavours {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -35,17 +47,29 @@ foreach macro $macro_names {
 }
 
 # The hardened lane, as the top sees it
-set lane_dir [expr {[info exists ::env(LANE_BUILD_DIR)] ? $::env(LANE_BUILD_DIR) : "build/flow/mimo_lane"}]
 if {$level eq "mimo_bank"} {
   lappend lef_files $lane_dir/mimo_lane.lef
-  lappend liberty_files $lane_dir/mimo_lane_$view_corner.lib
 }
 
 proc read_views {} {
-  global liberty_files
+  global liberty_files view_corner
+  set ::flow_corners [list $view_corner]
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
   foreach file $liberty_files {
     read_liberty $file
+  }
+}
+
+# From the clock tree on, the stages time SS for setup and both SS and FF
+# for hold, each corner with its own views
+proc read_two_corners {} {
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  define_corners slow fast
+  set ::flow_corners {slow fast}
+  foreach corner {slow fast} {
+    foreach file [liberty_files_at $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -56,10 +80,16 @@ proc read_physical {} {
   }
 }
 
-# Open the previous stage's database with its constraints
-proc open_stage {name} {
+# Open the previous stage's database with its constraints. After the
+# clock tree the clocks are propagated and both corners are read.
+proc open_stage {name {corners one}} {
   global build_dir level
-  read_views
+  if {$corners eq "two"} {
+    read_two_corners
+    set ::clock_tree_built 1
+  } else {
+    read_views
+  }
   read_db $build_dir/$name.odb
   read_constraints
 }
@@ -70,7 +100,14 @@ proc read_constraints {} {
   global level platform_dir
   set ::scan_enable_free 1
   read_sdc constraints/$level.func.sdc
+  # The enable itself is timed in mode shift, against a 4 ns scan_clk. Left
+  # free here it would meet the crossing bounds of mode func, from its
+  # port's eq_clk delay to the ch_clk registers, which sign-off never sees.
+  set_false_path -setup -from [get_ports scan_en]
   source $platform_dir/setRC.tcl
+  # The platform takes 51 ohm/um for clock wires, but trees and trunks run
+  # on M5 and M6 at 12 to 19 ohm/um.
+  set_wire_rc -clock -layer M5
 }
 
 proc save_stage {name} {

@@ -1,15 +1,72 @@
-# Global route of the placed design, with its congestion map
+# Global route on the built clock tree, repair on the routes' parasitics,
+# antenna check
 source flow/common.tcl
-open_stage dplace
+source flow/repair.tcl
+read_two_corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+set_dont_use $dont_use_cells
+set ::parasitics global
 
 # The lane routes on M2 to M6 and the top on M2 to M7, with the top's
-# reserved M7 tracks already blocked by the floorplan
+# reserved M7 tracks already blocked by the floorplan.
+# The platform derates every layer by 25%. At the top, after the tree and
+# 10,000 hold buffers, that left the router in its extra iterations for
+# over five minutes (15 of 50 done), while the same placement without the
+# derating used 20% of the tracks and had no overflow. The top takes 15%.
 set top_layer [dict get {mimo_lane M6 mimo_bank M7} $level]
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -congestion_report_file $build_dir/reports/groute.congestion.rpt -verbose
+set_global_routing_layer_adjustment M2-$top_layer [dict get {mimo_lane 0.25 mimo_bank 0.15} $level]
 
+# The router takes the clock nets from the timer, and gives them all one
+# layer range. The top's trunk must stay on M6 with M5 drops, but with its
+# 2,000 leaf nets on M5 and M6 as well, the route overflowed. So at the top
+# the router sees a clock that stops at the regional gates and at the
+# spine's branch buffers, which leaves only the trunk on M5 and M6.
+if {$level eq "mimo_bank"} {
+  create_clock -name trunk -period 888.8 [get_ports eq_clk]
+  set branch_cells [get_cells {clock_spine clock_sram u_datapath/u_lane_gates/g_lane*.u_gate/u_cell}]
+  set_disable_timing $branch_cells
+  set_routing_layers -signal M2-$top_layer -clock M5-M6
+} else {
+  read_constraints
+  set_routing_layers -signal M2-$top_layer -clock M4-M6
+}
+pin_access
+global_route -congestion_report_file $build_dir/reports/groute.congestion.rpt -verbose \
+  -congestion_iterations 20 -allow_congestion
+if {$level eq "mimo_bank"} {
+  unset_disable_timing $branch_cells
+  delete_clock [get_clocks trunk]
+  read_constraints
+}
+
+# Repair on the routes
 estimate_parasitics -global_routing
+set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold is repaired here in the lane only. At the top it put buffers on
+# about 3,000 scan links, and the incremental reroute of their nets then
+# ran for over 20 minutes, so the top keeps the tree stage's hold repair.
+if {$level eq "mimo_lane"} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+      -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "Hold repair stopped: $message"
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute.repair.congestion.rpt
+check_placement -verbose
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing on
+# ASAP7; it stays so that a rule set that has them is repaired.
+if {[check_antennas -report_file $build_dir/reports/groute.antenna.rpt]} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $build_dir/reports/groute.antenna.rpt
+}
+
 source $flow_dir/report.tcl
 report_stage groute
 if {[ord::openroad_gui_compiled]} {
@@ -19,4 +76,5 @@ if {[ord::openroad_gui_compiled]} {
     -display_option [list "Heat Maps/Routing Congestion" true] \
     $build_dir/reports/groute.congestion.png
 }
+write_guides $build_dir/groute.guide
 save_stage groute

@@ -12,8 +12,15 @@ proc report_stage {stage} {
       break
     }
   }
+  # Parasitics: placement estimates until global route, then the routes'
+  # estimate, and after detailed routing the extracted ones that the stage
+  # has read (::parasitics)
+  set source [expr {[info exists ::parasitics] ? $::parasitics : "placement"}]
   if {$placed && $stage ne "floorplan"} {
-    estimate_parasitics -placement
+    switch $source {
+      placement { estimate_parasitics -placement }
+      global { estimate_parasitics -global_routing }
+    }
   }
   # Slack from the paths themselves: worst_slack can lag behind cell swaps
   set wns 1e9
@@ -27,12 +34,32 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 10 -format full_clock \
     -fields {slew capacitance fanout} -digits 1 > $out.timing.txt
   report_checks -path_delay max -group_path_count 200 -format end > $out.endpoints.txt
-  set registers [all_registers -clock_pins]
-  report_checks -path_delay max -from $registers -to [all_registers -data_pins] \
-    -group_path_count 10 -format full_clock -fields {slew capacitance fanout} -digits 1 > $out.internal.txt
-  set internal_wns 1e9
-  foreach path [find_timing_paths -from $registers -to [all_registers -data_pins] -path_delay max -group_path_count 1] {
-    set internal_wns [expr {min($internal_wns, [get_property $path slack])}]
+
+  # Hold at each corner that the session has read
+  set hold {}
+  set corners [expr {[info exists ::flow_corners] ? $::flow_corners : {}}]
+  foreach name $corners {
+    set hold_wns 1e9
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    foreach path [find_timing_paths -path_delay min {*}$corner_args -group_path_count 1] {
+      set hold_wns [expr {min($hold_wns, [get_property $path slack])}]
+    }
+    set hold_tns [total_negative_slack {*}$corner_args -min]
+    dict set hold $name [list $hold_wns $hold_tns]
+  }
+
+  # Register-to-register paths alone, while the clocks are ideal. On a
+  # built tree a report from every register to every register ran for
+  # over 20 minutes at the top.
+  set internal_wns ""
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set registers [all_registers -clock_pins]
+    report_checks -path_delay max -from $registers -to [all_registers -data_pins] \
+      -group_path_count 10 -format full_clock -fields {slew capacitance fanout} -digits 1 > $out.internal.txt
+    set internal_wns 1e9
+    foreach path [find_timing_paths -from $registers -to [all_registers -data_pins] -path_delay max -group_path_count 1] {
+      set internal_wns [expr {min($internal_wns, [get_property $path slack])}]
+    }
   }
 
   # Area and cells
@@ -72,7 +99,13 @@ proc report_stage {stage} {
   puts $summary [format "stage %s" $stage]
   puts $summary [format "wns_ps %.1f" $wns]
   puts $summary [format "tns_ps %.1f" $tns]
-  puts $summary [format "wns_internal_ps %.1f" $internal_wns]
+  if {$internal_wns ne ""} {
+    puts $summary [format "wns_internal_ps %.1f" $internal_wns]
+  }
+  dict for {name figures} $hold {
+    puts $summary [format "hold_wns_%s_ps %.1f" $name [lindex $figures 0]]
+    puts $summary [format "hold_tns_%s_ps %.1f" $name [lindex $figures 1]]
+  }
   puts $summary [format "cells %d" $cells]
   puts $summary [format "flops %d" $flops]
   puts $summary [format "cell_area_um2 %.1f" $cell_area]

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Run one stage of the flow when the content of its inputs has changed
-# usage: flow/stage.sh LEVEL STAGE   (STAGE: floorplan pdn scan gplace dplace groute abstract)
+# usage: flow/stage.sh LEVEL STAGE
+#   STAGE: floorplan pdn scan gplace dplace cts groute droute final abstract
 # The stage is skipped when BUILD_DIR/STAGE.stamp holds the hashes of the
 # same inputs and the stage's database exists.
 set -e
@@ -17,19 +18,26 @@ case $stage in
   scan) inputs="$build_dir/pdn.odb flow/scan.tcl"; output=scan.odb ;;
   gplace) inputs="$build_dir/scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/$level/chains.tcl"; output=gplace.odb ;;
   dplace) inputs="$build_dir/gplace.odb flow/detail_place.tcl"; output=dplace.odb ;;
-  groute) inputs="$build_dir/dplace.odb flow/global_route.tcl"; output=groute.odb ;;
-  abstract) inputs="$build_dir/dplace.odb flow/abstract.tcl"; output=mimo_lane.lef ;;
+  cts) inputs="$build_dir/dplace.odb flow/$level/cts.tcl flow/repair.tcl"; output=cts.odb ;;
+  groute) inputs="$build_dir/cts.odb flow/global_route.tcl flow/repair.tcl"; output=groute.odb ;;
+  droute) inputs="$build_dir/groute.odb flow/detail_route.tcl"; output=droute.odb ;;
+  final) inputs="$build_dir/droute.odb flow/final.tcl"; output=final.gds ;;
+  abstract) inputs="$build_dir/final.odb $build_dir/final.spef flow/abstract.tcl"; output=mimo_lane.lef ;;
   *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac
 script=flow/$stage.tcl
 case $stage in
-  floorplan|pdn) script=flow/$level/$stage.tcl ;;
+  floorplan|pdn|cts) script=flow/$level/$stage.tcl ;;
   gplace) script=flow/global_place.tcl ;;
   dplace) script=flow/detail_place.tcl ;;
   groute) script=flow/global_route.tcl ;;
+  droute) script=flow/detail_route.tcl ;;
 esac
 if [ "$level" = mimo_bank ]; then
   inputs="$inputs $lane_dir/mimo_lane.lef $lane_dir/mimo_lane_slow.lib"
+  if [ "$stage" = final ]; then
+    inputs="$inputs $lane_dir/final.gds"
+  fi
 fi
 
 stamp=$(sha256sum $shared $inputs | awk '{print $1}' | sha256sum | awk '{print $1}')

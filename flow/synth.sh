@@ -11,9 +11,13 @@ mkdir -p "$build_dir"
 build_dir=$(cd "$build_dir" && pwd)
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-inputs="rtl/*.sv flow/$level/config.mk constraints/$level.func.sdc flow/synth.sh flow/synth_report.tcl"
+rtl_files="rtl/*.sv"
+if [ "$level" = mimo_lane ]; then
+  rtl_files="rtl/mimo_pkg.sv rtl/mimo_lane.sv rtl/mimo_lane_filter.sv rtl/mimo_lane_error.sv"
+fi
+inputs="$rtl_files flow/$level/config.mk constraints/$level.func.sdc flow/synth.sh flow/synth_report.tcl"
 if [ "$level" = mimo_bank ]; then
-  inputs="$inputs flow/mimo_bank/canonicalize.tcl $lane_dir/mimo_lane.lef"
+  inputs="$inputs flow/mimo_bank/canonicalize.tcl"
 fi
 stamp=$( (sha256sum $inputs; echo "$dont_use") | sha256sum | awk '{print $1}')
 if [ -f "$build_dir/synth.v" ] && [ -f "$build_dir/synth.stamp" ] && [ "$(cat "$build_dir/synth.stamp")" = "$stamp" ]; then

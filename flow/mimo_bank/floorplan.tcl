@@ -68,9 +68,11 @@ proc macros_of {master} {
 
 # Staging store
 # Three macros in a row in the west of the spine, pins east towards the
-# sample feed, each with a pin channel in front of it.
+# sample feed, each with a pin channel in front of it. The first one starts
+# east of column 0's centre line, which is kept free for the clock trunk's
+# column tap.
 set stage_macros [macros_of fakeregfile_64x64]
-set stage_x 43.2
+set stage_x 45.792
 set stage_pitch 17.28
 set stage_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]]
 set stage_y [on_grid [expr {$spine_middle - $stage_height / 2}] 2.16]

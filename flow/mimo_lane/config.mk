@@ -7,7 +7,10 @@ export PLATFORM = asap7
 export BUILD_DIR ?= $(PROJECT_ROOT)/build/flow/$(DESIGN_NAME)
 export WORK_HOME = $(BUILD_DIR)/orfs
 
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# Only the lane's own files, so that a change of the spine's RTL leaves the
+# hardened lane as it is
+export VERILOG_FILES = $(RTL_DIR)/mimo_pkg.sv $(RTL_DIR)/mimo_lane.sv \
+                      $(RTL_DIR)/mimo_lane_filter.sv $(RTL_DIR)/mimo_lane_error.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mimo_lane.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.8

@@ -1,0 +1,428 @@
+# Top clocks: the eq_clk trunk to the eight regional gates, placed and wired
+# by this script, then the tree builder for the spine's registers and ch_clk
+source flow/common.tcl
+source flow/geometry.tcl
+source flow/repair.tcl
+read_two_corners
+read_db $build_dir/dplace.odb
+read_constraints
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set lane_master [[ord::get_db] findMaster mimo_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set spine_bottom $lane_height
+set spine_top [expr {$lane_height + $spine_height}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set channel [expr {($die_width - 4 * $lane_width) / 3}]
+
+# Put a cell on the row that holds (x, y), its west edge at x on the site
+# grid, and fix it there. Where a macro's halo covers that place, the
+# nearest row above or below is taken, and the shift is reported.
+proc place_cell {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set site [ord::microns_to_dbu $::site_width]
+  set xd [ord::microns_to_dbu $x]
+  set target [ord::microns_to_dbu $y]
+  set step [ord::microns_to_dbu $::row_height]
+  for {set shift 0} {$shift < 160} {incr shift} {
+    set yd [expr {$target + ($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $step}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$yd < [$box yMin] || $yd >= [$box yMax] || $xd < [$box xMin] || $xd + $width > [$box xMax]} continue
+      set snapped [expr {[$box xMin] + (($xd - [$box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $snapped [$box yMin]
+      $inst setPlacementStatus FIRM
+      if {$shift} {
+        puts [format "%s moved %.2f um off its place" [$inst getName] [ord::dbu_to_microns [expr {$yd - $target}]]]
+      }
+      return
+    }
+  }
+  error [format "no row near (%.3f, %.3f) for %s" $x $y [$inst getName]]
+}
+
+# A trunk buffer at (x, y), its west edge half a cell west of x, driving a
+# new net of its own name
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  place_cell $inst [expr {$x - [ord::dbu_to_microns [$cell getWidth]] / 2}] $y
+  return $output
+}
+
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Roots
+# Each clock mux stands beside its pin on the west edge, on the spine's
+# centre line.
+set eq_mux [$block findInst u_eq_clock_mux/u_and_or]
+set ch_mux [$block findInst u_ch_clock_mux/u_and_or]
+place_cell $eq_mux 2.16 $spine_middle
+place_cell $ch_mux 2.16 [expr {$spine_middle + 2 * $row_height}]
+set eq_root [[$eq_mux findITerm Y] getNet]
+set ch_root [[$ch_mux findITerm Y] getNet]
+
+# Sort the loads of eq_clk: the eight regional gates go to the trunk, the
+# SRAM clock pins come off until the spine's tree is built, and every
+# other load (the spine's registers, its other clock gates and the gates'
+# enable registers) goes to the spine branch.
+set lane_gates {}
+set sram_pins {}
+set spine_loads {}
+foreach iterm [$eq_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {u_lane_gates/g_lane\\\[(\d+)\\\]\.u_gate/u_cell$} [$inst getName] -> lane]} {
+    dict set lane_gates $lane $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [list $iterm eq]
+  } else {
+    lappend spine_loads $iterm
+  }
+}
+if {[dict size $lane_gates] != 8} {
+  error "[dict size $lane_gates] regional gates on eq_clk, not 8"
+}
+foreach iterm [$ch_root getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins [list $iterm ch]
+  }
+}
+foreach item $sram_pins {
+  [lindex $item 0] disconnect
+}
+
+# Trunk
+# From the mux, BUFx16f stages at the pin, a quarter of the way and the
+# midpoint run along the centre line. At the midpoint the H splits west and
+# east to an arm buffer between two columns, and each arm to the column taps
+# at the columns' centres, with equal cells and equal wire lengths on every
+# path. Each tap drives its column's north and south gate, whose drops are
+# equal too.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set branch_cell BUFx12f_ASAP7_75t_L
+set middle_x [expr {$die_width / 2}]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [expr {$column * ($lane_width + $channel) + $lane_width / 2}]
+}
+set west_arm_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_arm_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+
+set trunk_pin [trunk_buffer clock_trunk_pin $trunk_cell 4.32 $spine_middle $eq_root]
+set trunk_quarter [trunk_buffer clock_trunk_quarter $trunk_cell [expr {$middle_x / 2}] $spine_middle $trunk_pin]
+set trunk_middle [trunk_buffer clock_trunk_middle $trunk_cell $middle_x $spine_middle $trunk_quarter]
+set arms [list \
+  [trunk_buffer clock_arm_west $branch_cell $west_arm_x $spine_middle $trunk_middle] \
+  [trunk_buffer clock_arm_east $branch_cell $east_arm_x $spine_middle $trunk_middle]]
+set taps {}
+for {set column 0} {$column < 4} {incr column} {
+  set arm [lindex $arms [expr {$column / 2}]]
+  lappend taps [trunk_buffer clock_tap_$column $branch_cell [lindex $column_x $column] $spine_middle $arm]
+}
+
+# Regional gates
+# Each gate stands 1.89 um from its lane's clock pin, north lanes above the
+# centre line and south lanes below, so both drops from a tap are equal.
+dict for {lane gate} $lane_gates {
+  set column [expr {$lane / 2}]
+  set x [expr {[lindex $column_x $column] - [ord::dbu_to_microns [[$gate getMaster] getWidth]] / 2}]
+  if {$lane % 2 == 0} {
+    place_cell $gate $x [expr {$spine_top - 2.16}]
+  } else {
+    place_cell $gate $x [expr {$spine_bottom + 1.89}]
+  }
+  move_load [$gate findITerm CLK] [lindex $taps $column]
+}
+
+# Spine branch
+# It leaves the trunk at the midpoint through its own buffer, so the column
+# taps carry only their gates.
+set spine_root [trunk_buffer clock_spine $trunk_cell $middle_x [expr {$spine_middle - $row_height}] $trunk_middle]
+foreach iterm $spine_loads {
+  move_load $iterm $spine_root
+}
+
+# Supplies now, since global_connect skips the cells that must not be
+# touched later
+global_connect
+
+# Spine and ch_clk trees
+# The tree builder makes the spine branch and every gated branch below it,
+# and ch_clk's tree, whose registers all stand in the west part of the
+# spine. A gated net gets a tree only when it is listed.
+proc gated_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend nets $gated
+        }
+      }
+    }
+  }
+  return $found
+}
+set tree_nets [concat [gated_nets $spine_root] [gated_nets $ch_root]]
+puts "Tree builder roots: [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
+
+# SRAM clock pins
+# On eq_clk each macro gets a buffer of its own beside its clock pins, fed
+# from the spine branch's root through one buffer at the midpoint, and is
+# then balanced like a group of flops. Hung on the nearest leaf, the
+# tap-store macros found leaves only 35 to 70 um away and were clocked up
+# to 140 ps after the registers that write them, which hold repair could
+# not mend. The ch_clk pins of the staging macros hang on the nearest leaf
+# of ch_clk's tree, one macro to a leaf.
+set sram_root [trunk_buffer clock_sram $trunk_cell $middle_x [expr {$spine_middle + $row_height}] \
+  [$block findNet clock_spine]]
+set sram_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers {}
+foreach item $sram_pins {
+  lassign $item iterm clock
+  if {$clock ne "eq"} continue
+  set macro [$iterm getInst]
+  if {![dict exists $sram_buffers [$macro getName]]} {
+    set name clock_sram_[dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_cell $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $sram_root
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers [$macro getName] $net
+  }
+  $iterm connect [dict get $sram_buffers [$macro getName]]
+}
+proc leaf_nets {root} {
+  set nets [list $root]
+  set leaves {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        # The tree builder's dummy loads drive nothing
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+set leaves [dict create ch [leaf_nets $ch_root]]
+set taken {}
+foreach item $sram_pins {
+  lassign $item iterm clock
+  if {$clock ne "ch"} continue
+  lassign [$iterm getAvgXY] found x y
+  set macro [[$iterm getInst] getName]
+  set best ""
+  set best_distance 1e18
+  foreach net [dict get $leaves $clock] {
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] ne $macro} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  dict set taken [$best getName] $macro
+  puts [format "%s on %s, %.1f um from its driver" [$iterm getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Balance
+# A lane flop sees the trunk, its gate and the lane's own tree. In the
+# spine, the tree builder balances neither the ungated registers against
+# the gated ones nor one gated branch against another, and short paths
+# between such groups then need hold buffers by the thousand. Each group of
+# flops (an ungated sub-tree, or everything below one clock gate) gets
+# buffers ahead of it until its mean latency reaches a common target: the
+# latest group's mean, at most 570 ps, which leaves the spread inside a
+# group under the 600 ps limit. The lanes reach it through equal delay
+# stages in both arms of the H, so their gates stay alike.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc late_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set internal {}
+set handle [open $lane_dir/mimo_lane_clock_slow.txt]
+while {[gets $handle line] >= 0} {
+  lappend internal [lindex $line 2]
+}
+close $handle
+proc lane_mean {} {
+  global block internal
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mimo_lane"} {
+      lappend pins [late_arrival [$inst findITerm eq_clk]]
+    }
+  }
+  return [expr {[mean $pins] + [mean $internal]}]
+}
+
+# Flops and clock gates below a net, through buffers only
+proc sub_tree {net} {
+  set flops {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] || [[[$iterm getInst] getMaster] isBlock]} {
+        lappend flops $iterm
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates $iterm
+      }
+    }
+  }
+  return [list $flops $gates]
+}
+
+# Groups below a net: {head pin, flops}
+proc groups_below {net} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend groups [list $iterm [lindex [sub_tree $gated] 0]]
+      }
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lassign [sub_tree $output] flops gates
+    if {[llength $gates]} {
+      lappend groups {*}[groups_below $output]
+    } elseif {[llength $flops]} {
+      lappend groups [list $iterm $flops]
+    }
+  }
+  return $groups
+}
+
+proc delay_ahead_of {pin cell} {
+  lassign [[$pin getInst] getLocation] x y
+  set name clock_delay_[incr ::delay_count]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$pin getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+  return $name
+}
+set delay_count 0
+set target_limit 570.0
+set groups [groups_below [$block findNet clock_spine]]
+set latest 0.0
+foreach group $groups {
+  set latest [expr {max($latest, [mean [lmap flop [lindex $group 1] {late_arrival $flop}]])}]
+}
+set target [expr {min($latest, $target_limit)}]
+puts [format "Latest spine group %.1f ps, lanes %.1f ps, target %.1f ps" $latest [lane_mean] $target]
+
+# Lanes: a stage at a time ahead of each arm buffer
+set arm_stages 0
+set arm_delays {}
+while {$arm_stages < 8 && [lane_mean] < $target - 10} {
+  foreach arm {clock_arm_west clock_arm_east} {
+    set delay [delay_ahead_of [[$block findInst $arm] findITerm A] BUFx4_ASAP7_75t_L]
+    lappend arm_delays $delay
+  }
+  incr arm_stages
+}
+puts [format "Lanes: %d delay stages in each arm, flops at %.1f ps" $arm_stages [lane_mean]]
+
+# Spine groups
+foreach group $groups {
+  lassign $group head flops
+  set added 0
+  while {$added < 12} {
+    set early [expr {$target - [mean [lmap flop $flops {late_arrival $flop}]]}]
+    if {$early < 15} break
+    delay_ahead_of $head BUFx4_ASAP7_75t_L
+    incr added
+  }
+  puts [format "%s: %d flops, %d delay buffers, %.1f ps from the target" [$head getName] [llength $flops] $added $early]
+}
+global_connect
+
+# The trunk keeps its cells and wires through every repair, and routes
+# under a rule of double width and spacing
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]] || [$inst getName] in [concat $arm_delays]} {
+    lappend trunk_cells $inst
+  }
+}
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+foreach inst [concat [list $eq_mux] $trunk_cells] {
+  $inst setDoNotTouch 1
+  set net [[$inst findITerm Y] getNet]
+  $net setDoNotTouch 1
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+save_stage cts_tree
+repair_after_tree
+
+source $flow_dir/report.tcl
+report_stage cts
+save_stage cts
