@@ -52,12 +52,14 @@ result and names the test or run that covers each finding. A run that does not e
      - Inferred clock gates tie their test enable low, so scan shift lost bits behind them.
      - high
      - Every clock gate is an explicit ``mimo_icg`` instance with its test enable on ``scan_en``.
-     - scan shift simulation on the scan-inserted netlists (planned with the scan stage)
+     - scan shift simulation ``checks/scan_shift.sh`` on the scan-inserted netlists (all 40 chains shift on the
+       placed netlists)
    * - R7
      - Enable registers clocked from the column taps ran about 300 ps early against a 100 ps skew limit.
      - medium
      - The enable registers are clocked like the spine registers, and the gating check takes the difference.
-     - clock report and the gating checks of sign-off timing (planned with the clock tree)
+     - clock report ``flow/clock_report.tcl`` (run route-c) and the gating checks of sign-off timing (planned with
+       the top's first whole run)
    * - R8
      - With one M7 track in three reserved, only single minimum-width wires fit on M7, so a double-width trunk
        and wide M7 straps can't be drawn.
@@ -67,8 +69,8 @@ result and names the test or run that covers each finding. A run that does not e
    * - R9
      - About 950 signals cross the spine just west of its midpoint, where the tap-store row blocks M4.
      - medium
-     - Spine height 58 um, die about 414 x 207 um, redone from the first synthesis.
-     - global route of the top with no overflow and its congestion map in ``runs/``
+     - Spine height 58 um, with the outline redone from the first synthesis: 384.48 x 192.24 um at TAPS 6.
+     - global route of the top with no overflow, runs place-a and route-c, congestion map in ``runs/``
    * - R10
      - The top's registers add up to about 10,700 flops, so the top is about 22,000 cells, not 16,000.
      - medium
@@ -93,7 +95,7 @@ result and names the test or run that covers each finding. A run that does not e
      - The middle column taps also carried the spine's loads, which upset the 20 ps window.
      - low
      - The spine's registers hang from their own branch.
-     - clock report, gate arrivals (planned with the clock tree)
+     - clock report, gate arrivals within 0.8 ps at SS and FF (run route-c)
    * - L5
      - Every macro has all its pins on one edge.
      - low

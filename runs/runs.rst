@@ -84,3 +84,14 @@ Each row is one run of the flow or of the sign-off command. Timing is at SS unle
      - 0 (deck)
      - 21,133 (synthesis)
      - 2,995.7
+   * - route-c
+     - top RTL of the working tree at about 07:40 (datapath as in commit 0620f00), flow of commit c134ae6
+     - top
+     - global route, after the clock tree
+     - +11.6
+     - 0
+     - -46.5 (SS), -58.1 (FF)
+     - 0
+     - 
+     - 54,105
+     - 

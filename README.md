@@ -8,7 +8,7 @@ once and placed eight times, and the top `mimo_bank`, whose spine holds the elev
 update engine and the clock trunk. `TAPS` is 6, set from the first synthesis (see the specification's Sizing
 section), so the tap store has eight macros and the bank eleven SRAMs where the plan at TAPS 8 had thirteen.
 
-![mimo_bank at detailed placement, run place-a](runs/images/mimo_bank_placed.png)
+![mimo_bank at global route, run route-c](runs/images/mimo_bank_groute.png)
 
 **The design is not signed off.** Neither level has passed a whole `signoff run` yet, and the top is not
 routed. The table gives each target of the specification with the best figure measured so far and the run that
@@ -17,27 +17,31 @@ gave it (runs are described in `runs/runs.rst`).
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
 | Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +37.5 ps, routed, extracted | route-b, lane RTL of 18ed51d |
-| Setup at SS, top | slack >= 0 | +7.4 ps at global route, ideal clocks | place-a, working tree of 06:35 |
+| Setup at SS, top | slack >= 0 | +11.6 ps at global route, after the tree | route-c, flow of c134ae6 |
 | Hold at FF, lane | slack >= 0 | +17.5 ps, routed | route-b |
-| Hold at FF, top | slack >= 0 | not measured (no routed top) | |
-| `eq_clk` insertion to any flop or SRAM | <= 600 ps | not measured | |
-| Skew across the block / within a lane | <= 100 ps / 80 ps | not measured | |
-| Trunk arrivals at the eight regional gates | within 20 ps | not measured | |
+| Hold at FF, top | slack >= 0 | -58.1 ps at global route (miss, scan links) | route-c |
+| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 629.5 ps at SS (miss), 402.7 ps at FF | route-c, estimated wires |
+| Skew across the block | <= 100 ps | 108.0 ps at SS (miss), 92.8 ps at FF | route-c |
+| Skew within a lane | <= 80 ps | 18.1 ps at SS, 13.2 ps at FF | route-c |
+| Trunk arrivals at the eight regional gates | within 20 ps | 0.8 ps at SS and FF | route-c |
 | Error-to-update latency | <= 16 cycles | 16 cycles, asserted in the RTL | every bench run, commit 0620f00 |
-| Idle standard-cell power | <= 15% of full load | not measured | |
-| SLVT share of cells | <= 32% | lane 26.1%, top 18.4% | route-b; place-a |
+| Idle standard-cell power | <= 15% of full load | 12.86%, synthesized netlists, no tree (estimate) | `checks/idle_power.tcl`, commit e4d9a2a |
+| SLVT share of cells | <= 32% | lane 26.1%, top 18.4%, bank 26.2% | route-b; place-a; `checks/slvt_share.tcl` |
 | Lane utilization | 60% | 52.1% (miss) | route-b |
-| Top channels | <= 12 um | 11.232 um | place-a |
+| Top channels | <= 12 um | 11.232 um | place-a, route-c |
 | Static IR drop | 3% (lane 1.0%, top 2.0%) | not measured | |
-| Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, commit 0620f00 |
-| Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, commit 0620f00 |
-| Lane DRC and LVS (signoff decks) | clean | pass | signoff-lane-1 |
+| Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, commit e87caf5 |
+| Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, commit e87caf5 |
+| Lane DRC and LVS (sign-off decks) | clean | pass | signoff-lane-1 |
+
+Timing figures of the top rest on the SRAMs' typical-only view with a 10% derate, so they are estimates.
 
 What is closed: the specification, interface and review table; the RTL of both levels at full size; the
-reference model and the self-checking bench, which passes its runs against the model with the throughput
-figures above; mutants and coverage at the lane level; constraints for both modes; the flow through detailed
-placement of both levels and global route of the top with no overflow; the lane routed with no DRC violation.
-What is open is listed in `signoff/pending`, one row per item with its figure or cause.
+reference model and the self-checking bench, which passes its eleven runs against the model with the throughput
+figures above; mutants at both levels; constraints for both modes; the flow through the clock tree and global
+route of both levels; the lane routed with no DRC violation, with its GDS and views. What is open is listed in
+`signoff/pending`, one row per item with its figure or cause: chiefly the top's detailed routing, its hold on scan
+links, its clock insertion and skew at SS, the lane's utilization, and the first whole sign-off run of each level.
 
 ## Using the repository
 
