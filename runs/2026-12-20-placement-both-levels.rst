@@ -70,4 +70,9 @@ What failed on the way and what fixed it:
 * ``ctl_valid`` enabled every lane input register straight from the pin, -476 ps before repair. The lane now
   loads its input registers on every edge of its gated clock.
 
+.. image:: images/mimo_lane_placed.png
+
+The lane above is its detailed placement in run route-b, whose placement stages are those of this run on the
+lane RTL of commit 18ed51d.
+
 Not checked here: timing with a clock tree, hold, and anything after global route.

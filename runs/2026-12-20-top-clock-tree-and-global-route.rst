@@ -71,4 +71,18 @@ During global route the flow now defines a clock that stops at the eight gates a
 only the 19 trunk nets take that range, and reads the real constraints back afterwards. The platform's 25% layer
 derating also kept the router iterating, and the top now takes 15%, which routes with no overflow.
 
-Not done in this run: detailed routing, the M7 reservation checked against real wires, GDS, and the top's sign-off.
+A detailed route of that global route was started in a scratch folder. Its first iteration reported 10,068
+violations at 70% and 13,421 at 80% after 11.5 minutes, and the run was ended before it finished, when the session's
+work stopped:
+
+.. code-block:: text
+
+       Completing 70% with 10068 violations.
+       elapsed time = 00:10:45, memory = 9155.24 (MB).
+       Completing 80% with 13421 violations.
+
+A first iteration with that many markers is usual for the router, but it is not known yet whether the top
+converges, nor where its markers lie. That is the next run, after the hold fix on the scan links.
+
+Not done in this run: a finished detailed route, the M7 reservation checked against real wires, GDS, and the top's
+sign-off.

@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off command. Timing is at SS unless a column says otherwise.
 "ideal" marks timing with ideal clocks before the clock tree. Areas are standard-cell areas without fill and taps.
+The pictures in ``images/`` are written by the flow's report step (``flow/report.tcl``) and reduced for the
+repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``convert FILE -resize 900x -colors 32 PNG8:OUT``).
 
 .. list-table::
    :header-rows: 1
@@ -94,4 +96,15 @@ Each row is one run of the flow or of the sign-off command. Timing is at SS unle
      - 0
      - 
      - 54,105
+     - 
+   * - route-c, detailed route
+     - route-c's global route, in a scratch folder
+     - top
+     - detailed route, first iteration, stopped
+     - 
+     - 
+     - 
+     - 
+     - 13,421 at 80% of the first iteration
+     - 
      - 
