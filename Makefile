@@ -58,10 +58,10 @@ reset4:
 
 # Sign-off of the function: lock, design, bench and mutants
 lane-function:
-	signoff run signoff/mimo_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF)/mimo_lane.function
+	signoff run signoff/mimo_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF)/mimo_lane.function
 
 bank-function:
-	signoff run signoff/mimo_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF)/mimo_bank.function
+	signoff run signoff/mimo_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF)/mimo_bank.function
 
 # Lane flow
 lane-synth:
@@ -141,11 +141,14 @@ floorplan-check: lane-dplace
 	LEVEL=mimo_lane openroad -no_init -exit flow/check_floorplan.tcl
 	flow/tests/check_floorplan_fails.sh mimo_lane
 
-# Early views of the placed lane, for the top's synthesis in CI
+# Early views of the placed lane, for the top's synthesis in CI, in a folder of their own so that they never
+# stand in for the routed lane's views
 lane-abstract-placed: lane-dplace
+	mkdir -p $(LANE)/placed/logs
+	cp $(LANE)/dplace.odb $(LANE)/placed/dplace.odb
 	for corner in slow typical fast; do \
-	  LEVEL=mimo_lane ABSTRACT_STAGE=dplace VIEW_CORNER=$$corner \
-	    openroad -no_init -exit -threads $(NUM_CORES) flow/abstract.tcl > $(LANE)/logs/abstract_placed.$$corner.log 2>&1 || exit 1; \
+	  LEVEL=mimo_lane BUILD_DIR=$(LANE)/placed ABSTRACT_STAGE=dplace VIEW_CORNER=$$corner \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/abstract.tcl > $(LANE)/placed/logs/abstract.$$corner.log 2>&1 || exit 1; \
 	done
 
 # Constraints and taps before routing
@@ -156,46 +159,56 @@ bank-early: bank-synth
 	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v --out $(SIGNOFF)/mimo_bank.early
 
 bank-early-placed: lane-abstract-placed
-	flow/synth.sh mimo_bank
+	LANE_BUILD_DIR=$(LANE)/placed flow/synth.sh mimo_bank
 	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v --out $(SIGNOFF)/mimo_bank.early
 
 # Project's own checks (outside CI; build/checks holds their work)
+# CHECK_STAGE names the databases they read: dplace while working, final for sign-off.
 CHECKS := build/checks
-FLAT_STAGE ?= dplace
+CHECK_STAGE ?= dplace
+CHECK_DBS := LANE_DB=$(LANE)/$(CHECK_STAGE).odb BANK_DB=$(BANK)/$(CHECK_STAGE).odb
 
 .PHONY: checks check-utilization check-slvt check-idle-power check-scan check-flat-timing
 
 checks: check-utilization check-slvt check-idle-power check-scan check-flat-timing
 
-check-utilization: lane-dplace bank-dplace
-	openroad -no_init -exit checks/utilization.tcl
+check-utilization: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
+	$(CHECK_DBS) openroad -no_init -exit checks/utilization.tcl
 	checks/tests/utilization_fails.sh $(CHECKS)/utilization_fails
 
-check-slvt: lane-dplace bank-dplace
-	openroad -no_init -exit checks/slvt_share.tcl
+check-slvt: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
+	$(CHECK_DBS) openroad -no_init -exit checks/slvt_share.tcl
 	checks/tests/slvt_share_fails.sh $(CHECKS)/slvt_share_fails
 
-check-idle-power: bank-synth
-	checks/idle_activity.sh $(CHECKS)/idle_power
-	sta -no_init -exit checks/idle_power.tcl
+# Idle power from the netlists of the checked stage
+check-idle-power: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
+	mkdir -p $(CHECKS)/idle_power
+	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_lane.v openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_bank.v openroad -no_init -exit checks/write_netlist.tcl
+	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
+	  checks/idle_activity.sh $(CHECKS)/idle_power
+	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
+	  sta -no_init -exit checks/idle_power.tcl
 	checks/tests/idle_power_fails.sh $(CHECKS)/idle_power_fails
 
-check-scan: lane-dplace bank-dplace
-	checks/scan_shift.sh $(CHECKS)/scan_shift
+check-scan: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
+	$(CHECK_DBS) checks/scan_shift.sh $(CHECKS)/scan_shift
 	checks/tests/scan_shift_fails.sh $(CHECKS)/scan_shift_fails
 
-check-flat-timing: lane-dplace bank-dplace
+# With final databases the flat timing reads each level's extracted parasitics
+check-flat-timing: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	mkdir -p $(CHECKS)/flat_timing
-	DB=$(LANE)/$(FLAT_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_lane.v openroad -no_init -exit checks/write_netlist.tcl
-	DB=$(BANK)/$(FLAT_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_bank.v openroad -no_init -exit checks/write_netlist.tcl
-	sta -no_init -exit checks/flat_timing.tcl
+	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_lane.v openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/flat_timing/mimo_bank.v openroad -no_init -exit checks/write_netlist.tcl
+	$(if $(filter final,$(CHECK_STAGE)),LANE_SPEF=$(LANE)/final.spef BANK_SPEF=$(BANK)/final.spef) \
+	  sta -no_init -exit checks/flat_timing.tcl
 	checks/tests/flat_timing_fails.sh $(CHECKS)/flat_timing_fails
 
 # Full sign-off of both levels (hours; outside CI)
 signoff: clock-report
 	signoff run signoff/mimo_lane.toml
 	signoff run signoff/mimo_bank.toml
-	$(MAKE) -k checks FLAT_STAGE=final
+	$(MAKE) -k checks CHECK_STAGE=final
 
 clean:
 	rm -rf build/flow build/signoff build/bench build/tests

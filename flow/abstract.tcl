@@ -23,8 +23,12 @@ if {$view_corner eq "slow"} {
 # The model carries no port driver, uncertainty or derate, since the top
 # applies its own to the lane's arcs. A driving cell here would be counted
 # into every arc, the clock's too.
+# The placed lane has no tree yet, so its early views take ideal clocks:
+# propagated through the one unbuffered net, the clock reached 5.7 ns.
 create_clock -name eq_clk -period 888.8 [get_ports eq_clk]
-set_propagated_clock [all_clocks]
+if {$source_stage eq "final"} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name mimo_lane_$view_corner -cell_name mimo_lane \
   $build_dir/mimo_lane_$view_corner.lib
 

@@ -26,10 +26,13 @@ set channel_max 11.664
 set lane_pin_margin 1.08
 set lane_far_margin 0.27
 
-# Planned growth from the scan netlist to the routed lane, and the lane's
-# utilization target
-set lane_growth 0.20
+# Planned growth from the scan netlist to the routed lane (4.5% in run
+# route-b), and the lane's utilization target. The outline is sized one
+# point under the target, because the taps and end caps come on top of the
+# planned cell area.
+set lane_growth 0.06
 set lane_utilization 0.60
+set lane_planned_utilization 0.59
 
 proc on_grid {value grid} {
   return [expr {round($value / $grid) * $grid}]

@@ -62,6 +62,18 @@ proc first_stages {domains} {
   return $found
 }
 
+# The cell that drives a flop's clock pin before the tree is built: a clock
+# gate, a clock mux or the port
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 proc flop_centre {flop} {
   set box [$flop getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \

@@ -1,4 +1,4 @@
-# Bank top: spine with the thirteen SRAMs, eight placed lanes
+# Bank top: spine with eleven SRAMs, eight placed lanes
 include = "signoff/mimo_bank.limits.toml"
 design = "design.json"
 patience = 4

@@ -47,3 +47,11 @@ model = ["sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
+
+# The lane's own bench covers what the bank's ports cannot show: the y output's CMA error, which the update
+# engine never uses, and the output registers between the loads that the spine captures.
+[[extra_bench]]
+top = "mimo_lane_tb"
+files = ["tests/lane/mimo_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [""]

@@ -27,7 +27,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
-# Flops and clock buffers come from the first flavour, LVT
+# Flops come from the first flavour, LVT. The clock cells are named in the
+# tree script (SLVT).
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 

@@ -21,10 +21,26 @@ set channel [expr {($die_width - 4 * $lane_width) / 3}]
 
 # Put a cell on the row that holds (x, y), its west edge at x on the site
 # grid, and fix it there. Where a macro's halo covers that place, the
-# nearest row above or below is taken, and the shift is reported.
+# nearest row above or below is taken, and where a tap or an earlier fixed
+# cell stands there, the nearest free sites along the row. Each shift is
+# reported.
+proc fixed_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+set fixed_cells [fixed_boxes]
+
 proc place_cell {inst x y} {
+  global fixed_cells
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
   set site [ord::microns_to_dbu $::site_width]
   set xd [ord::microns_to_dbu $x]
   set target [ord::microns_to_dbu $y]
@@ -34,12 +50,28 @@ proc place_cell {inst x y} {
     foreach row [$block getRows] {
       set box [$row getBBox]
       if {$yd < [$box yMin] || $yd >= [$box yMax] || $xd < [$box xMin] || $xd + $width > [$box xMax]} continue
-      set snapped [expr {[$box xMin] + (($xd - [$box xMin]) / $site) * $site}]
+      set base [expr {[$box xMin] + (($xd - [$box xMin]) / $site) * $site}]
+      set y0 [$box yMin]
+      for {set slide 0} {$slide < 40} {incr slide} {
+        set snapped [expr {$base + ($slide % 2 ? 1 : -1) * (($slide + 1) / 2) * $site}]
+        set free 1
+        foreach other $fixed_cells {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$snapped < $ox1 && $snapped + $width > $ox0 && $y0 < $oy1 && $y0 + $height > $oy0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} break
+      }
+      if {!$free} continue
       $inst setOrient [$row getOrient]
-      $inst setLocation $snapped [$box yMin]
+      $inst setLocation $snapped $y0
       $inst setPlacementStatus FIRM
-      if {$shift} {
-        puts [format "%s moved %.2f um off its place" [$inst getName] [ord::dbu_to_microns [expr {$yd - $target}]]]
+      lappend fixed_cells [list $snapped $y0 [expr {$snapped + $width}] [expr {$y0 + $height}]]
+      if {$shift || $snapped != $base} {
+        puts [format "%s moved %.2f um off its place" [$inst getName] \
+          [ord::dbu_to_microns [expr {abs($yd - $target) + abs($snapped - $base)}]]]
       }
       return
     }
@@ -113,8 +145,10 @@ foreach item $sram_pins {
 # at the columns' centres, with equal cells and equal wire lengths on every
 # path. Each tap drives its column's north and south gate, whose drops are
 # equal too.
-set trunk_cell BUFx16f_ASAP7_75t_L
-set branch_cell BUFx12f_ASAP7_75t_L
+# The top's clock cells are SLVT. With LVT, the gated trees of the spine
+# reached 600 ps at SS after 13 buffer stages, over the insertion limit.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set branch_cell BUFx12f_ASAP7_75t_SL
 set middle_x [expr {$die_width / 2}]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
@@ -151,11 +185,23 @@ dict for {lane gate} $lane_gates {
 
 # Spine branch
 # It leaves the trunk at the midpoint through its own buffer, so the column
-# taps carry only their gates.
+# taps carry only their gates. The spine's clock gates get a branch of
+# their own beside it. Hung on the spine's tree with the registers, a gate
+# was clocked at the depth of that whole tree and its own tree came on top,
+# so the deepest gated registers arrived 100 ps after the ungated ones and
+# set the block's insertion.
 set spine_root [trunk_buffer clock_spine $trunk_cell $middle_x [expr {$spine_middle - $row_height}] $trunk_middle]
+set gate_root [trunk_buffer clock_gates $trunk_cell $middle_x [expr {$spine_middle - 2 * $row_height}] $trunk_middle]
+set spine_gates 0
 foreach iterm $spine_loads {
-  move_load $iterm $spine_root
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    move_load $iterm $gate_root
+    incr spine_gates
+  } else {
+    move_load $iterm $spine_root
+  }
 }
+puts "Spine branch: [expr {[llength $spine_loads] - $spine_gates}] loads, gate branch: $spine_gates gates"
 
 # Supplies now, since global_connect skips the cells that must not be
 # touched later
@@ -184,10 +230,10 @@ proc gated_nets {root} {
   }
   return $found
 }
-set tree_nets [concat [gated_nets $spine_root] [gated_nets $ch_root]]
+set tree_nets [concat [gated_nets $spine_root] [gated_nets $gate_root] [gated_nets $ch_root]]
 puts "Tree builder roots: [llength $tree_nets] nets"
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -apply_ndr none
 
 # SRAM clock pins
 # On eq_clk each macro gets a buffer of its own beside its clock pins, fed
@@ -199,7 +245,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 # of ch_clk's tree, one macro to a leaf.
 set sram_root [trunk_buffer clock_sram $trunk_cell $middle_x [expr {$spine_middle + $row_height}] \
   [$block findNet clock_spine]]
-set sram_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_buffers {}
 foreach item $sram_pins {
   lassign $item iterm clock
@@ -370,7 +416,7 @@ proc delay_ahead_of {pin cell} {
 }
 set delay_count 0
 set target_limit 570.0
-set groups [groups_below [$block findNet clock_spine]]
+set groups [concat [groups_below [$block findNet clock_spine]] [groups_below [$block findNet clock_gates]]]
 set latest 0.0
 foreach group $groups {
   set latest [expr {max($latest, [mean [lmap flop [lindex $group 1] {late_arrival $flop}]])}]

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + [ord::dbu_to_microns [$twin getWidth]] * $row_height - $area}]
   }
 }
-set core_target [expr {($cell_area + $scan_growth) * (1 + $lane_growth) / $lane_utilization}]
+set core_target [expr {($cell_area + $scan_growth) * (1 + $lane_growth) / $lane_planned_utilization}]
 lassign [lane_outline $core_target] lane_width lane_height channel die_width
 puts [format "Lane: cells %.1f um2, scan twins +%.1f um2, core target %.1f um2" $cell_area $scan_growth $core_target]
 puts [format "Lane outline %.3f x %.3f um (top %.3f um wide, channels %.3f um)" $lane_width $lane_height $die_width $channel]
