@@ -68,9 +68,10 @@ did not fire.
      - idle power
    * - ``bringup``
      - 1000 ps
-     - one phase: eight packets back to back, traffic, then step and threshold changes in traffic, one of them
-       behind an odd number of blocks (a lone block ahead of an active packet)
-     - R1, second review case 2
+     - one phase: eight packets back to back, traffic, then step and threshold changes in traffic, some of them
+       behind an odd number of blocks (a lone block ahead of an active packet); one such packet of subcarrier 1
+       lands in staging row 13
+     - R1, second review case 2, the row flags
    * - ``sparse``
      - 1000 ps
      - phase 0: subcarrier 3 alone, paced; phase 1 (no reset): subcarrier 6 joins
@@ -91,9 +92,10 @@ did not fire.
      - R5
    * - ``deactivate``
      - 1000 ps
-     - one phase: a subcarrier with step exponent 0 drives its taps to full scale; an odd number of blocks, then
-       a deactivating packet; reactivation and more traffic, which starts from the centre spike
-     - L1, L2, L3
+     - one phase: a subcarrier with both step exponents 0 and a threshold of 8 drives its taps to full scale in
+       CMA mode, then keeps pushing them past it in DD mode; an odd number of blocks, then a deactivating packet;
+       reactivation and more traffic, which starts from the centre spike
+     - L1, L2, L3, tap saturation
    * - ``rotation``
      - 1000 ps
      - one phase: subcarrier 1 sees a 45 degree polarization rotation with noise, CMA then DD; the generator
@@ -108,3 +110,58 @@ did not fire.
 In runs with a reset, the phase that a reset cuts is checked as a prefix, and a phase sent after a reset is
 checked in full. The bench sends the first transfer of a phase after a reset in the first cycle after the
 window that the interface document gives, the first cycle in which acceptance is guaranteed.
+
+Lane bench
+----------
+
+Two parts of the lane never show at the bank's ports. In CMA mode the update engine makes the y-output taps
+from the new x-output taps and drops the y output's error, so the CMA error of ``err_y`` is seen by no port. The
+spine also captures ``sym_`` and ``err_`` only in the cycle after the lane loads them, so the lane's output
+registers are never watched while they hold. The lane's unit test ``tests/lane/mimo_lane_tb.sv`` checks every
+output of the lane after every edge against its own reference of the lane arithmetic. It runs in ``make
+unit-test`` and also as an extra bench of the lane's sign-off configuration, where it counts for the mutants and
+coverage checks but not at a release.
+
+Besides its random visits, the unit test runs a CMA sweep in both formats. The symbol's I component takes every
+level from -66 to 65 (both saturations included) and Q a permutation of the same levels, so the CMA product
+sees every Booth digit pattern. Then, for each of the 68 error codes that a CMA symbol can give (33 for QPSK
+and 35 for 16QAM), one symbol that gives it is sent once as I and once as Q.
+
+Mutants
+-------
+
+The mutants check was run at both levels with ``-j 4``. The lane's figures count the lane bench as well as the
+bank bench, and the bank's count the bank bench only. At a release an extra bench does not count, and the bank
+bench alone catches 26 of 30 and 14 of 20 of the lane's mutants, which is just at the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``mimo_lane``
+     - 30 of 30
+     - 20 of 20
+   * - ``mimo_bank``
+     - 29 of 30
+     - 16 of 20
+
+These survivors of the bank's draw are left, because no test at the bank's ports can see them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports cannot see it
+   * - tap store ``read_enable`` stuck at 1
+     - The macros are read in every cycle, and no output uses the extra reads. It costs power only.
+   * - ``lane_busy`` stuck at 1 in the regional gates
+     - The lane clocks never stop, and the lanes' results are captured on the same schedule. It costs power only.
+   * - the scheduler's staging ``read_address`` loaded in every cycle
+     - The address also changes in cycles in which the staging read enable is low, so only the macros' idle
+       pins change. Every read sees the same address as before.
+   * - Booth digits of a lane's ``err_y`` CMA product
+     - The y output's CMA error is dropped by the update engine, as above. The lane bench catches these mutants
+       at the lane's level.
+

@@ -237,6 +237,13 @@ def ring_occupancy_one(entries, ch_period, slot_cycle):
     return worst
 
 
+def staging_row(transfers, written, sequence):
+    """Staging row of a written transfer, counting its ring's entries from the start of the run."""
+    subcarrier = transfers[sequence].tag & 7
+    entries = sum(1 for i in range(sequence) if written[i] and transfers[i].tag & 7 == subcarrier)
+    return 8 * subcarrier + entries % RING_ENTRIES
+
+
 # Figures
 
 def decide_symbols(values, format):
@@ -377,28 +384,37 @@ def bringup(seed):
                         threshold=16 + 4 * s) for s in range(8)]
     transfers += source.round_robin(range(8), 25, 0, 3)
 
-    # held block on subcarrier 2 with two packets behind it, and on subcarrier 5 with one
+    # held block on subcarrier 2 with two packets behind it, and on subcarriers 1 and 5 with one
     transfers.append(packet(2, 0, format=formats[2], cma_step=12, dd_step=3, threshold=16, gap=3))
     transfers.append(packet(2, 0, format=formats[2], cma_step=12, dd_step=4, threshold=20, gap=3))
     transfers.append(packet(5, 0, format=formats[5], cma_step=11, dd_step=4, threshold=0, gap=3))
+    transfers.append(packet(1, 0, format=formats[1], cma_step=12, dd_step=5, threshold=20, gap=3))
     transfers += source.round_robin(range(8), 1, 0, 3)
 
     # changes at a ring head
     transfers.append(packet(0, 0, format=formats[0], cma_step=13, dd_step=3, threshold=60, gap=3))
     transfers.append(packet(7, 0, format=formats[7], cma_step=12, dd_step=5, threshold=0, gap=3))
-    transfers += source.round_robin(range(8), 38, 0, 3)
+    transfers += source.round_robin(range(8), 1, 0, 3)
+
+    # Subcarrier 1's next lone block is held by a packet in ring slot 5, staging row 13, so that the row's
+    # active flag decides between holding and discarding the block.
+    transfers.append(packet(1, 0, format=formats[1], cma_step=13, dd_step=4, threshold=20, gap=3))
+    transfers += source.round_robin(range(8), 37, 0, 3)
 
     case = Case("bringup", 1000.0, transfers)
     held = [e for e in case.result.bank.events if e[0] == "held_block"]
-    require(sorted(s for _, s, _, _ in held) == [2, 2, 5], "bringup does not hold the lone blocks of subcarriers 2 and 5")
+    require(sorted(s for _, s, _, _ in held) == [1, 1, 2, 2, 5],
+            "bringup does not hold the lone blocks of subcarriers 1, 2 and 5")
+    rows = {staging_row(transfers, case.result.written, sequence) for _, _, _, sequence in held}
+    require(13 in rows, "bringup holds no lone block behind a packet in staging row 13")
     for _, s, block_sequence, _ in held:
         visit = next((o.visit for o in case.result.outputs if o.visit.sequences[0] == block_sequence), None)
         require(visit is not None, "held block of subcarrier %d never reached a visit" % s)
         first = transfers[visit.sequences[0]].stream_block
         second = transfers[visit.sequences[1]].stream_block
         require(second[1] == first[1] + 1, "held block of subcarrier %d was not paired with its successor" % s)
-    print("  bringup: lone blocks held behind %d packets, largest skip %d"
-          % (len(held), case.result.bank.statistics["max_skip"]))
+    print("  bringup: lone blocks held behind %d packets in staging rows %s, largest skip %d"
+          % (len(held), " ".join(str(r) for r in sorted(rows)), case.result.bank.statistics["max_skip"]))
     return case
 
 
@@ -437,7 +453,7 @@ def deactivate(seed):
     streams = {1: random_stream(rng, model.QPSK, 156, 20), 5: random_stream(rng, model.QPSK, 156, 20)}
     source = Source(streams)
     transfers = [packet(1, 0, cma_step=11, dd_step=3, threshold=24),
-                 packet(5, 0, cma_step=0, dd_step=0, threshold=60000)]
+                 packet(5, 0, cma_step=0, dd_step=0, threshold=8)]
     for _ in range(61):
         transfers.append(source.block(1, 0, 5))
         transfers.append(source.block(5, 0, 5))

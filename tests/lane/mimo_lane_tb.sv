@@ -38,7 +38,7 @@ module mimo_lane_tb;
   logic [3:0]                        scan_in = '0;
   logic [3:0]                        scan_out;
 
-  mimo_lane u_lane (.*);
+  mimo_lane dut (.*);
 
   // One visit: taps, window samples, control and the expected lane outputs
   class Visit;
@@ -76,6 +76,7 @@ module mimo_lane_tb;
   int   held_count = 0;
   int   cut_count = 0;
   int   after_reset_count = 0;
+  int   sweep_codes = 0;
 
   // reference arithmetic
 
@@ -285,6 +286,20 @@ module mimo_lane_tb;
     return v;
   endfunction
 
+  // EDGE_LEVELS visit whose symbol is (level_i, level_q) on both outputs
+  function automatic Visit level_visit(bit mode, bit format, int level_i, int level_q);
+    Visit v;
+    v = make_visit(EDGE_LEVELS, mode, format);
+    for (int pol = 0; pol < 2; pol++) begin
+      split_level(level_i, v.sample_i[pol][TAPS/2 - 1], v.sample_i[pol][TAPS/2], v.sample_i[pol][TAPS/2 + 1]);
+      split_level(level_q, v.sample_q[pol][TAPS/2 - 1], v.sample_q[pol][TAPS/2], v.sample_q[pol][TAPS/2 + 1]);
+    end
+    v.saturated = 0;
+    v.zero_codes = 0;
+    reference(v);
+    return v;
+  endfunction
+
   // pins
 
   task automatic drive_half(Visit v, bit half);
@@ -400,6 +415,32 @@ module mimo_lane_tb;
     stop_count++;
   endtask
 
+  // CMA sweep of both formats
+  // The symbol's I runs over every level from beyond one saturation to beyond the other, and Q over a
+  // permutation of the same levels, so the CMA product sees every Booth digit pattern. Then, for every
+  // error code that a CMA symbol can give, one symbol that gives it, once as I and once as Q. The y output
+  // needs this directed test because its CMA error never reaches the bank's ports.
+  task automatic cma_sweep();
+    bit   seen [2][2**ERROR_CODE_BITS];
+    logic [ERROR_CODE_BITS-1:0] code;
+    for (int format = 0; format < 2; format++) begin
+      for (int level = -66; level <= 65; level++)
+        issue(level_visit(0, 1'(format), level, (level + 66) * 53 % 132 - 66));
+      for (int i = -64; i < 64; i++) begin
+        for (int q = -64; q < 64; q++) begin
+          code = power_code(i * ((format ? 845 : 512) - i * i - q * q));
+          if (!seen[format][code]) begin
+            seen[format][code] = 1;
+            issue(level_visit(0, 1'(format), i, q));
+            issue(level_visit(0, 1'(format), q, i));
+            sweep_codes++;
+          end
+        end
+      end
+    end
+    stop_clock();
+  endtask
+
   task automatic burst(int count);
     for (int n = 0; n < count; n++) begin
       issue(make_visit(random_style(), 1'($urandom_range(1)), 1'($urandom_range(1))));
@@ -439,6 +480,7 @@ module mimo_lane_tb;
       end
     end
     stop_clock();
+    cma_sweep();
 
     // random groups
     for (int g = 0; g < RANDOM_GROUPS; g++) begin
@@ -515,9 +557,13 @@ module mimo_lane_tb;
     $display("CMA QPSK %0d, CMA 16QAM %0d, DD QPSK %0d, DD 16QAM %0d, saturated %0d, zero codes %0d",
              mode_format_count[0][0], mode_format_count[0][1], mode_format_count[1][0],
              mode_format_count[1][1], saturated_count, zero_code_count);
+    $display("CMA sweep: %0d error codes", sweep_codes);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed > 0)
+    if (failed > 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "lane test failed");
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
