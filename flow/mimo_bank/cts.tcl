@@ -22,8 +22,8 @@ set channel [expr {($die_width - 4 * $lane_width) / 3}]
 # Put a cell on the row that holds (x, y), its west edge at x on the site
 # grid, and fix it there. Where a macro's halo covers that place, the
 # nearest row above or below is taken, and where a tap or an earlier fixed
-# cell stands there, the nearest free sites along the row. Each shift is
-# reported.
+# cell stands there, the nearest free sites along the row, one site clear of
+# it for the placement padding. Each shift is reported.
 proc fixed_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,7 +57,7 @@ proc place_cell {inst x y} {
         set free 1
         foreach other $fixed_cells {
           lassign $other ox0 oy0 ox1 oy1
-          if {$snapped < $ox1 && $snapped + $width > $ox0 && $y0 < $oy1 && $y0 + $height > $oy0} {
+          if {$snapped < $ox1 + $site && $snapped + $width + $site > $ox0 && $y0 < $oy1 && $y0 + $height > $oy0} {
             set free 0
             break
           }
