@@ -28,7 +28,7 @@ proc um {block value} {
   return [expr {double($value) / [$block getDefUnits]}]
 }
 
-# Standard cells, taps included, over the area of the rows. With planned
+# Standard cells, taps included and filler left out, over the area of the rows. With planned
 # set, each plain flop counts as its scan twin and the logic cells grow by
 # the floorplan's allowance for the clock tree and repair.
 proc utilization_pct {database {planned 0}} {
@@ -46,6 +46,7 @@ proc utilization_pct {database {planned 0}} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$master getName]
+    if {[string match FILLER* $name]} continue
     if {[string match TAPCELL* $name]} {
       set tap_area [expr {$tap_area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
       continue

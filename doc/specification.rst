@@ -616,14 +616,16 @@ about five hold buffers on each input.
 Outline
 ~~~~~~~
 
-The outline is derived from the lane's cell area at the first synthesis, 3,104 um2 at ``TAPS`` = 6. The plan
-had assumed 24,000 cells at about 0.15 um2 a cell, which is 3,600 um2. The measured lane has more cells but
-smaller ones, about 0.118 um2 a cell.
+The outline is derived from the lane's cell area at synthesis, 2,782 um2 at ``TAPS`` = 6 with the current lane
+RTL. The plan had assumed 24,000 cells at about 0.15 um2 a cell, which is 3,600 um2. The measured lane has about
+as many cells but smaller ones, about 0.125 um2 a cell.
 
-Synthesis maps every register to a plain flop, and the scan script later swaps in the kit's scan flop, which
-is 1.35 um wide in place of 1.08 um. The lane's 1,011 flops therefore grow by 1,011 x 0.27 x 0.27 = about
-74 um2, which gives 3,178 um2. On this kit the clock tree and timing repair add 8 to 24% of cell area, and we
-take 20%, which gives 3,814 um2. At 60% utilization the lane core is 3,814 / 0.6 = about 6,356 um2.
+Synthesis maps every register to a plain flop, and the scan script later swaps in the kit's scan flop, which is
+1.35 um wide in place of 1.08 um. The lane's flops therefore grow by about 86 um2, which gives 2,868 um2. The
+clock tree and timing repair then add cell area. On this kit that is 8 to 24% for a block that misses timing,
+and the first routed lane (run route-b), which met timing with margin, grew by 4.5%. We take 6%, which gives
+3,040 um2. The outline is sized for 59%, one point under the 60% target, because the taps and end caps come on
+top of the cell area. The lane core is then 3,040 / 0.59 = about 5,152 um2.
 
 With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channels of 10 um, the die is
 ``4w + 30`` wide and ``2h + h_s`` high, and the 2:1 ratio gives
@@ -640,51 +642,50 @@ M4 and M6. M2 is left to local wiring, and the tap-store row blocks M4 over its 
 58 um, M4 has (58 - 16.8) / 0.048 = about 858 tracks beside the row, and M6 has 58 / 0.064 = about 906
 tracks, of which the supply straps take about 15%, leaving about 770. The 780 signals then fill
 780 / (858 + 770) = about 48% of these tracks. The rest is left to the spine's own wiring and to the escape of
-the tap-store macros' 736 data pins, which use the same layers. We keep ``h_s`` = 58 um, which was set for
-eight taps, until the top's first global route shows how much of the margin the spine's own wiring takes.
+the tap-store macros' 736 data pins, which use the same layers. The top's global routes (runs route-c and
+route-d) had no overflow with ``h_s`` = 58.32 um, so it stays.
 
-With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 6,356:
+With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 5,152:
 
 .. code-block:: text
 
-   h^2 + 21.5 h - 6356 = 0
-   h = (-21.5 + sqrt(21.5^2 + 4 x 6356)) / 2 = (-21.5 + 160.9) / 2 = 69.7 um
-   w = 69.7 + 21.5 = 91.2 um
-
-We round ``w`` to 91 um. The die is then 4 x 91 + 30 = 394 um wide and 197 um high, and
-``h`` = (197 - 58) / 2 = 69.5 um. The lane core of 91 x 69.5 = 6,325 um2 is within 1% of the 6,356 um2
-wanted.
+   h^2 + 21.5 h - 5152 = 0
+   h = (-21.5 + sqrt(21.5^2 + 4 x 5152)) / 2 = (-21.5 + 145.2) / 2 = 61.8 um
+   w = 61.8 + 21.5 = 83.3 um
 
 The lane's floorplan script makes the same computation from the synthesized netlist and then puts the
 outline on the grids that the top needs. The lane height is an odd multiple of 2.16 um, half the M6 strap
 pitch, so that north and south lanes share one strap grid, and 1.35 um of it is kept clear of rows for the
 pin margin and the last row. The lane width and the channels are multiples of 0.432 um, the channels lie
-between 8.64 and 11.664 um, and the spine is 58.32 um high. Run on the area of the first synthesis's
-netlist, the script's outline search gives the smallest lane on these grids as 92.016 x 71.28 um, with
-6,435 um2 of rows, 11.232 um channels and a die of 401.76 x 200.88 um. The top's floorplan script builds the
-die around the lane's abstract, so the table gives the outline that the flow builds from that netlist.
+between 8.64 and 11.664 um, and the spine is 58.32 um high. On these grids the smallest lane with at least
+5,152 um2 of rows is 84.672 x 62.64 um, with 5,189.5 um2 of rows and 9.504 um channels. The next smaller lane
+height, 58.32 um, has room for at most about 4,600 um2 of rows. The top's floorplan script builds the die around the
+lane's abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value at the first synthesis
+     - Value
    * - die
-     - 401.76 x 200.88 um
+     - 367.2 x 183.6 um
    * - lane
-     - 92.016 x 71.28 um, rows from 1.08 um above the pin edge to 0.27 um below the far edge
+     - 84.672 x 62.64 um, rows from 1.08 um above the pin edge to 0.27 um below the far edge
    * - channels between lanes
-     - 11.232 um (at most 12 um)
+     - 9.504 um (at most 12 um)
    * - spine
-     - 58.32 um high, from y = 71.28 to y = 129.6 um
+     - 58.32 um high, from y = 62.64 to y = 120.96 um
    * - lane column ``c`` (0 to 3)
-     - x from 103.248c to 103.248c + 92.016 um
+     - x from 94.176c to 94.176c + 84.672 um
    * - north lanes (0, 2, 4, 6)
-     - R0, y from 129.6 to 200.88 um
+     - R0, y from 120.96 to 183.6 um
    * - south lanes (1, 3, 5, 7)
-     - MX, y from 0 to 71.28 um
+     - MX, y from 0 to 62.64 um
    * - lane utilization
-     - 60% target
+     - 59% planned at the floorplan, 60% at most; 58.1% routed, taps included (run route-d)
+
+We read the 60% target as the most that the lane's rows may hold, counted as standard cells and taps over the
+row area. Our own check (``checks/utilization.tcl``) holds the planned and the placed figures to it.
 
 Clock trunk and insertion budget
 --------------------------------
@@ -697,10 +698,16 @@ about 52 um, one to each column tap. Equal wire lengths and equal buffer stages 
 column tap feeds the regional gates of the north and the south lane of its column, and nothing else. M7 cannot
 carry the trunk, because only single minimum-width wires fit between its reserved tracks.
 
-The spine registers hang from a separate branch that leaves the trunk at the midpoint. The tree builder makes
-this branch, balanced to the lanes' flop latency, so that a spine register and the lane register that it talks
-to see a similar clock. The SRAM clock pins are disconnected before the tree is built and hung on this branch
-afterwards. Keeping these loads off the column taps leaves each tap with exactly its two gates.
+The spine registers hang from a separate branch that leaves the trunk at the midpoint, and the spine's clock
+gates from a second branch beside it. The tree builder makes both branches and the tree below each gate. Each
+group of registers (the ungated ones, or those below one gate) then gets delay buffers ahead of it until its
+mean latency reaches that of the latest group, and the lanes reach the same latency through equal delay
+stages in both arms of the H, so that a spine register and the lane register that it talks to see a similar
+clock. The SRAM clock pins are disconnected before the tree is built, and each SRAM then gets a buffer of its
+own from the spine branch, balanced like a group of registers. Keeping these loads off the column taps leaves
+each tap with exactly its two gates. The top's clock cells are SLVT. With LVT cells and the gates on the
+register branch, the gated registers reached 630 ps at SS in run route-c, because each gate was clocked at the
+depth of the whole register tree and its own tree came on top.
 
 The insertion budget at SS, for the clock path from the ``eq_clk`` pin to a lane flop, is:
 
@@ -886,26 +893,26 @@ area is below the planned 3,600 um2, and the outline derivation uses the measure
 The plan counted about 10,700 flops of the top's own registers, with eight taps. The largest part is the
 update engine's hold of the taps. The tap store delivers a half-set of 14-bit taps every cycle, and the engine
 keeps each for 11 cycles until the chosen lane's error returns, which is 336 x 11 = 3,696 flops at ``TAPS`` =
-6, against 4,928 with eight taps. The top's first synthesis is pending. Until it is counted, the top stays at
-the planned figure of about 22,000 cells.
+6, against 4,928 with eight taps. The top synthesizes to 38,835 cells with about 10,900 flops, against the 16,000
+cells that the plan gave the top. After the lane's rework the lane synthesizes to 22,188 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Cells at synthesis
      - Source
    * - lane, each
-     - 26,393
-     - first synthesis, ``TAPS`` = 6
+     - 22,188
+     - current RTL, ``TAPS`` = 6
    * - eight lanes
-     - 211,144
-     - first synthesis
+     - 177,504
+     -
    * - top (spine)
-     - about 22,000
-     - planned, first synthesis pending
+     - 38,835
+     - current RTL
    * - bank
-     - about 233,000
+     - 216,339
      -
 
 Nothing is padded and no function is cut.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The utilization check fails a top with one lane moved east into a wide channel, and a lane with half its rows.
+# The utilization check fails a top with one lane moved east to leave a 12.432 um channel, and a lane with half its rows.
 # usage: checks/tests/utilization_fails.sh [WORK]   (LANE_FLOORPLAN_DB, LANE_DB and BANK_DB as for the check)
 set -uo pipefail
 work=${1:-build/checks/utilization_fails}
@@ -13,10 +13,12 @@ read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 if {$::env(FAULT) eq "channel"} {
   set inst [$block findInst u_lane_2]
+  set west [[[$block findInst u_lane_0] getBBox] xMax]
   set location [$inst getLocation]
+  set shift [expr {[ord::microns_to_dbu 12.432] - ([lindex $location 0] - $west)}]
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {[lindex $location 0] + [ord::microns_to_dbu 1.728]}] [lindex $location 1]
-  puts "moved u_lane_2 east by 1.728 um"
+  $inst setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
+  puts [format "moved u_lane_2 east by %.3f um, to a 12.432 um channel" [ord::dbu_to_microns $shift]]
 } else {
   set rows [$block getRows]
   foreach row [lrange $rows 0 [expr {[llength $rows] / 2}]] {
