@@ -3,7 +3,7 @@
 
 SHELL := /bin/bash
 export PYTHON ?= python3
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 SIGNOFF_CORES ?= 6
 
 FLOW := build/flow

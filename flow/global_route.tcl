@@ -46,14 +46,13 @@ set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Hold is repaired here in the lane only. At the top it put buffers on
-# about 3,000 scan links, and the incremental reroute of their nets then
-# ran for over 20 minutes, so the top keeps the tree stage's hold repair.
-if {$level eq "mimo_lane"} {
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-      -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "Hold repair stopped: $message"
-  }
+# Hold again on the routes' parasitics. At the top, while its chains still
+# crossed clock groups, this put buffers on about 3,000 scan links and the
+# incremental reroute ran for over 20 minutes. With chains inside clock
+# groups the top was left with -16.5 ps at FF after the tree.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "Hold repair stopped: $message"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.repair.congestion.rpt

@@ -40,6 +40,13 @@ if [ "$level" = mimo_bank ]; then
   fi
 fi
 
+# A stage repeats exactly only at the same thread count, so the counts are
+# fixed: 8 a stage, and 12 for the top's detailed routing, the longest
+threads=${NUM_CORES:-8}
+if [ "$level" = mimo_bank ] && [ "$stage" = droute ]; then
+  threads=${ROUTE_CORES:-12}
+fi
+
 stamp=$(sha256sum $shared $inputs | awk '{print $1}' | sha256sum | awk '{print $1}')
 if [ -f "$build_dir/$output" ] && [ -f "$build_dir/$stage.stamp" ] && [ "$(cat "$build_dir/$stage.stamp")" = "$stamp" ]; then
   echo "$level $stage: up to date"
@@ -58,7 +65,7 @@ for corner in $corners; do
     log=$build_dir/logs/$stage.$corner.log
   fi
   LEVEL=$level BUILD_DIR=$build_dir LANE_BUILD_DIR=$lane_dir VIEW_CORNER=$corner \
-    openroad -no_init -exit -threads "${NUM_CORES:-4}" "$script" > "$log" 2>&1 || {
+    openroad -no_init -exit -threads "$threads" "$script" > "$log" 2>&1 || {
     tail -20 "$log" >&2
     exit 1
   }

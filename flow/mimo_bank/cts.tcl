@@ -22,8 +22,9 @@ set channel [expr {($die_width - 4 * $lane_width) / 3}]
 # Put a cell on the row that holds (x, y), its west edge at x on the site
 # grid, and fix it there. Where a macro's halo covers that place, the
 # nearest row above or below is taken, and where a tap or an earlier fixed
-# cell stands there, the nearest free sites along the row, one site clear of
-# it for the placement padding. Each shift is reported.
+# cell stands there, the nearest free sites along the row, two sites clear
+# of it, since both cells carry a site of placement padding. Each shift is
+# reported.
 proc fixed_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,7 +58,7 @@ proc place_cell {inst x y} {
         set free 1
         foreach other $fixed_cells {
           lassign $other ox0 oy0 ox1 oy1
-          if {$snapped < $ox1 + $site && $snapped + $width + $site > $ox0 && $y0 < $oy1 && $y0 + $height > $oy0} {
+          if {$snapped < $ox1 + 2 * $site && $snapped + $width + 2 * $site > $ox0 && $y0 < $oy1 && $y0 + $height > $oy0} {
             set free 0
             break
           }
@@ -451,14 +452,16 @@ foreach group $groups {
 global_connect
 
 # The trunk keeps its cells and wires through every repair, and routes
-# under a rule of double width and spacing
+# under a rule of double width and spacing. Its M5 drops keep the single
+# width, since double-width drops broke M5's rule of rectangles only at
+# every via (45 markers in run route-d).
 set trunk_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]] || [$inst getName] in [concat $arm_delays]} {
     lappend trunk_cells $inst
   }
 }
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+create_ndr -name clock_trunk -width {M6 *2} -spacing {M5:M6 *2}
 foreach inst [concat [list $eq_mux] $trunk_cells] {
   $inst setDoNotTouch 1
   set net [[$inst findITerm Y] getNet]

@@ -18,7 +18,10 @@ set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 define_pdn_grid -name spine -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps start 2.7 um in from the west edge. At 0.3 um their via
+# stacks stood 0.06 um from the ends of the M4 pins on the west edge, and the
+# router could not leave 100 of those pins cleanly.
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid spine -layer M6 -width $m6_width -spacing [expr {$strap_half - $m6_width}] \
   -pitch $strap_pitch -offset [expr {$vdd_strap_offset + $strap_half - $core_y}]
 add_pdn_connect -grid spine -layers {M1 M2}
