@@ -160,7 +160,7 @@ bank-early: bank-synth
 
 bank-early-placed: lane-abstract-placed
 	LANE_BUILD_DIR=$(LANE)/placed flow/synth.sh mimo_bank
-	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v --out $(SIGNOFF)/mimo_bank.early
+	signoff run signoff/mimo_bank.toml --early $(BANK)/synth.v -D lane_views=$(LANE)/placed --out $(SIGNOFF)/mimo_bank.early
 
 # Project's own checks (outside CI; build/checks holds their work)
 # CHECK_STAGE names the databases they read: dplace while working, final for sign-off.

@@ -69,8 +69,9 @@ result and names the test or run that covers each finding. A run that does not e
    * - R9
      - About 950 signals cross the spine just west of its midpoint, where the tap-store row blocks M4.
      - medium
-     - Spine height 58 um, with the outline redone from the first synthesis: 384.48 x 192.24 um at TAPS 6.
-     - global route of the top with no overflow, runs place-a and route-c, congestion map in ``runs/``
+     - Spine height 58 um, with the outline redone from synthesis and the measured growth: 367.2 x 183.6 um
+       at TAPS 6.
+     - global route of the top with no overflow, runs place-a, route-c and route-d, congestion map in ``runs/``
    * - R10
      - The top's registers add up to about 10,700 flops, so the top is about 22,000 cells, not 16,000.
      - medium
@@ -104,8 +105,8 @@ result and names the test or run that covers each finding. A run that does not e
    * - L6
      - The tree and repair add 8 to 24% of cell area on this kit, not 10%.
      - low
-     - The outline derivation takes 20%.
-     - placement records in ``runs/``
+     - The outline derivation took 20%, then 6% once the routed lane had grown by 4.5% (run route-b).
+     - placement and routing records in ``runs/``; the routed lane holds 58.1% (run route-d)
    * - L7
      - The first accepted cycle after a reset is a window of one or two cycles.
      - low

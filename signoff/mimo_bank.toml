@@ -24,11 +24,15 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
 
+# CI's early run reads the placed lane's views with -D lane_views=build/flow/mimo_lane/placed
+[vars]
+lane_views = "build/flow/mimo_lane"
+
 [[macro]]
 name = "mimo_lane"
-lef = "build/flow/mimo_lane/mimo_lane.lef"
+lef = "$lane_views/mimo_lane.lef"
 gds = "build/flow/mimo_lane/final.gds"
-lib = { slow = "build/flow/mimo_lane/mimo_lane_slow.lib", fast = "build/flow/mimo_lane/mimo_lane_fast.lib", typical = "build/flow/mimo_lane/mimo_lane_typical.lib" }
+lib = { slow = "$lane_views/mimo_lane_slow.lib", fast = "$lane_views/mimo_lane_fast.lib", typical = "$lane_views/mimo_lane_typical.lib" }
 
 # Ports that are quiet in a mode still get a budget, so that every input and output is constrained in both
 # modes; these are the project's own, beside the specification's entries for the active interfaces.
