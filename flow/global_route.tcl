@@ -41,11 +41,22 @@ if {$level eq "mimo_bank"} {
 }
 
 # Repair on the routes
+# The top's extracted wires in run route-d took 55 ps of setup from the
+# worst paths at SS, 31 ps of hold at FF and pushed 18 pins past the slew
+# limit, against these estimates. The top repairs setup and slew with those
+# margins here. A 40 ps hold margin found 17,237 endpoints to buffer, so hold
+# takes 20.
 estimate_parasitics -global_routing
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {$level eq "mimo_bank"} {
+  repair_design -slew_margin 20
+  repair_timing -setup -setup_margin 60 -repair_tns 100
+  set hold_margin 20
+} else {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 # Hold again on the routes' parasitics. At the top, while its chains still
 # crossed clock groups, this put buffers on about 3,000 scan links and the
 # incremental reroute ran for over 20 minutes. With chains inside clock

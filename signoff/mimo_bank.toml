@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/mimo_bank/synth.v"
-odb = "build/flow/mimo_bank/final.odb"
-gds = "build/flow/mimo_bank/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +24,11 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
 
-# CI's early run reads the placed lane's views with -D lane_views=build/flow/mimo_lane/placed
+# CI's early run reads the placed lane's views with -D lane_views=build/flow/mimo_lane/placed, and a run on a
+# copy of the layout names its folder with -D layout=FOLDER
 [vars]
 lane_views = "build/flow/mimo_lane"
+layout = "build/flow/mimo_bank"
 
 [[macro]]
 name = "mimo_lane"

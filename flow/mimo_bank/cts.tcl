@@ -81,13 +81,14 @@ proc place_cell {inst x y} {
 }
 
 # A trunk buffer at (x, y), its west edge half a cell west of x, driving a
-# new net of its own name
+# new net of its own name with a suffix. A net and a cell of one name can't
+# be told apart in a parasitics file or by a Verilog reader.
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   place_cell $inst [expr {$x - [ord::dbu_to_microns [$cell getWidth]] / 2}] $y
@@ -245,7 +246,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 # not mend. The ch_clk pins of the staging macros hang on the nearest leaf
 # of ch_clk's tree, one macro to a leaf.
 set sram_root [trunk_buffer clock_sram $trunk_cell $middle_x [expr {$spine_middle + $row_height}] \
-  [$block findNet clock_spine]]
+  [$block findNet clock_spine_net]]
 set sram_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_buffers {}
 foreach item $sram_pins {
@@ -255,7 +256,7 @@ foreach item $sram_pins {
   if {![dict exists $sram_buffers [$macro getName]]} {
     set name clock_sram_[dict size $sram_buffers]
     set buffer [odb::dbInst_create $block $sram_cell $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $sram_root
     [$buffer findITerm Y] connect $net
@@ -412,12 +413,12 @@ proc delay_ahead_of {pin cell} {
   lassign [[$pin getInst] getLocation] x y
   set name clock_delay_[incr ::delay_count]
   insert_buffer -buffer_cell $cell -load_pins [get_pins [$pin getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
   return $name
 }
 set delay_count 0
 set target_limit 570.0
-set groups [concat [groups_below [$block findNet clock_spine]] [groups_below [$block findNet clock_gates]]]
+set groups [concat [groups_below [$block findNet clock_spine_net]] [groups_below [$block findNet clock_gates_net]]]
 set latest 0.0
 foreach group $groups {
   set latest [expr {max($latest, [mean [lmap flop [lindex $group 1] {late_arrival $flop}]])}]
