@@ -44,15 +44,15 @@ if {$level eq "mimo_bank"} {
 # The top's extracted wires in run route-d took 55 ps of setup from the
 # worst paths at SS, 31 ps of hold at FF and pushed 18 pins past the slew
 # limit, against these estimates. The top repairs setup and slew with those
-# margins here. A 40 ps hold margin found 17,237 endpoints to buffer, so hold
-# takes 20.
+# margins here. Hold keeps its 8 ps: a margin of 40 ps found 17,237
+# endpoints to buffer and one of 20 ps 11,755, because the tree stage leaves
+# most endpoints just above 8 ps.
 estimate_parasitics -global_routing
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 if {$level eq "mimo_bank"} {
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 60 -repair_tns 100
-  set hold_margin 20
 } else {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
