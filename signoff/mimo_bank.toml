@@ -73,3 +73,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement by the flow's own script"
+
+[[allow]]
+what = "unread_input"
+names = ["ch_tag[3]", "ch_tag[4]", "ch_tag[5]", "ch_tag[6]"]
+reason = "the interface leaves tag bits 6 to 3 unused; the bank reads the subcarrier (bits 2 to 0) and the packet flag (bit 7)"
+
+# Clock-domain crossings between ch_clk and eq_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ingress.ring[*].pointer", "u_control.u_ingress.ring[*].pointer_gray", "u_control.u_reset_control.u_ch_ring_reset.ring_reset", "u_control.u_reset_control.u_eq_ring_reset.ring_reset", "u_control.u_scheduler.subcarrier[*].u_state.read_pointer_gray"]
+reason = "the rings' write pointers in Gray code, the read pointers' one-step followers in Gray code, and each side's ring reset flag, each into a two-stage synchronizer of the other domain (specification, Staging store and rings, and Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["eq_rst_n"]
+to = ["u_control.u_reset_control.u_eq_reset_sync.reset_n_out", "u_control.u_reset_control.u_eq_reset_sync.stage_1"]
+modes = ["func"]
+reason = "eq_rst_n is asynchronous and enters through a reset synchronizer with asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n"]
+to = ["u_control.u_reset_control.u_ch_reset_sync.reset_n_out", "u_control.u_reset_control.u_ch_reset_sync.stage_1"]
+modes = ["func"]
+reason = "ch_rst_n is asynchronous and enters through a reset synchronizer with asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_reset_control.u_ch_ring_reset.down", "u_control.u_reset_control.u_eq_ring_reset.down"]
+modes = ["func"]
+reason = "each domain's down flag of the ring reset handshake resets the other domain's handshake only through a synchronizer with asynchronous assertion (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_stage_store.config_flags", "u_control.u_stage_store.active_flags"]
+to = ["u_control.u_scheduler.look_head_config", "u_control.u_scheduler.look_pair_config", "u_control.u_scheduler.look_head_active", "u_control.u_scheduler.look_pair_active"]
+reason = "a staging row's flags are written on ch_clk with the row and read on eq_clk only once the synchronized write pointer shows the row written, and they hold until the row is read"
