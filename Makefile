@@ -183,8 +183,8 @@ check-slvt: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 # Idle power from the netlists of the checked stage
 check-idle-power: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	mkdir -p $(CHECKS)/idle_power
-	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_lane.v openroad -no_init -exit checks/write_netlist.tcl
-	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_bank.v openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_lane.v PLAIN_NAMES=1 openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_bank.v PLAIN_NAMES=1 openroad -no_init -exit checks/write_netlist.tcl
 	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
 	  checks/idle_activity.sh $(CHECKS)/idle_power
 	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \

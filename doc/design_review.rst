@@ -58,14 +58,15 @@ result and names the test or run that covers each finding. A run that does not e
      - Enable registers clocked from the column taps ran about 300 ps early against a 100 ps skew limit.
      - medium
      - The enable registers are clocked like the spine registers, and the gating check takes the difference.
-     - clock report ``flow/clock_report.tcl`` (run route-c) and the gating checks of sign-off timing (planned with
-       the top's first whole run)
+     - clock report ``flow/clock_report.tcl`` (runs route-c and route-e) and the gating checks of sign-off timing,
+       which pass in the top's whole run signoff-bank-2
    * - R8
      - With one M7 track in three reserved, only single minimum-width wires fit on M7, so a double-width trunk
        and wide M7 straps can't be drawn.
      - high
      - The trunk runs on M6 with M5 drops. The supply pins are M7 landing pads feeding the M6 straps.
-     - routing with the reserved tracks blocked, and the IR analysis fed at the pads (planned with routing)
+     - routing with the reserved tracks blocked (route-e, no router or DRC marker, sign-off routing check passed);
+       the IR analysis fed at the pads waits for the top's grid fault in ``signoff/pending``
    * - R9
      - About 950 signals cross the spine just west of its midpoint, where the tap-store row blocks M4.
      - medium
@@ -96,7 +97,8 @@ result and names the test or run that covers each finding. A run that does not e
      - The middle column taps also carried the spine's loads, which upset the 20 ps window.
      - low
      - The spine's registers hang from their own branch.
-     - clock report, gate arrivals within 0.8 ps at SS and FF (run route-c)
+     - clock report, gate arrivals within 0.8 ps at SS and FF (run route-c) and within 5.7 ps at SS on the routed
+       top (run route-e)
    * - L5
      - Every macro has all its pins on one edge.
      - low

@@ -916,3 +916,11 @@ cells that the plan gave the top. After the lane's rework the lane synthesizes t
      -
 
 Nothing is padded and no function is cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0620f00, the last commit that changed ``rtl/``. Both levels were taken from that RTL
+through scan, clock trees, routing and GDS, and each had a whole sign-off run (see ``runs/runs.rst``). Coverage
+of lines and branches is checked in CI from here on. An RTL change after the freeze needs a reason from a report,
+a review or a failing test, and it is listed in this section with that reason. None has been made.

@@ -108,3 +108,69 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 13,421 at 80% of the first iteration
      - 
      - 
+   * - route-d
+     - RTL of commit fc6a6e6, flow of commit c0bbcf0
+     - lane
+     - GDS and abstract
+     - +54.8
+     - 0
+     - +47.4 (SS), +18.5 (FF)
+     - 0
+     - 0
+     - 23,599
+     - 2,990.5
+   * - signoff-lane-3
+     - route-d
+     - lane
+     - full sign-off run, SIGNOFF PASS, recorded
+     - +55
+     - 0
+     - +18 (FF)
+     - 
+     - 0 (deck)
+     - 22,188 (synthesis)
+     - 2,990.5
+   * - route-d
+     - RTL of commit fc6a6e6, flow of commit 8bcc68d
+     - top
+     - GDS (detailed route after a power grid fix)
+     - -37.4
+     - -99.0
+     - +19.0 (SS), -23.9 (FF)
+     - 0
+     - 0
+     - 48,966
+     - 7,874.9
+   * - signoff-bank-1
+     - route-d, on a copy of the layout
+     - top
+     - full sign-off run, 17 checks passed
+     - -37
+     - 
+     - -24 (FF)
+     - 
+     - 0 (deck, 141 windows)
+     - 38,835 (synthesis)
+     - 7,874.9
+   * - route-e
+     - RTL of commit fc6a6e6, flow of commit af2a875
+     - top
+     - GDS
+     - +14.0
+     - 0
+     - +18.6 (SS), -3.0 (FF)
+     - 0
+     - 0
+     - 49,065
+     - 7,888.3
+   * - signoff-bank-2
+     - route-e
+     - top
+     - full sign-off run, 23 checks passed
+     - +14.0
+     - 0
+     - -3.0 (FF)
+     - 
+     - 0 (deck, 141 windows)
+     - 38,835 (synthesis)
+     - 7,888.3
