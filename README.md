@@ -18,23 +18,23 @@ run that gave it (runs are described in `runs/runs.rst`).
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
 | Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +55 ps, extracted | signoff-lane-3 on route-d |
-| Setup at SS, top | slack >= 0 | TOP_SETUP | TOP_RUN |
+| Setup at SS, top | slack >= 0 | +14.0 ps, extracted, also flat across both levels | route-e, signoff-bank-2, `checks/flat_timing.tcl` |
 | Hold at FF, lane | slack >= 0 | +18 ps | signoff-lane-3 |
-| Hold at FF, top | slack >= 0 | TOP_HOLD | TOP_RUN |
-| `eq_clk` insertion to any flop or SRAM | <= 600 ps | CLK_INS | CLK_RUN |
-| Skew across the block | <= 100 ps | CLK_SKEW | CLK_RUN |
-| Skew within a lane | <= 80 ps | CLK_LANE | CLK_RUN |
-| Trunk arrivals at the eight regional gates | within 20 ps | CLK_GATE | CLK_RUN |
+| Hold at FF, top | slack >= 0 | -3.0 ps on 6 endpoints (miss) | route-e, signoff-bank-2 |
+| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 565.4 ps at SS, 377.6 ps at FF | route-e, extracted, `flow/clock_report.tcl` |
+| Skew across the block | <= 100 ps | 92.1 ps at SS, 83.7 ps at FF | route-e |
+| Skew within a lane | <= 80 ps | 16.9 ps at SS, 11.5 ps at FF | route-e |
+| Trunk arrivals at the eight regional gates | within 20 ps | 5.7 ps at SS, 5.0 ps at FF | route-e |
 | Error-to-update latency | <= 16 cycles | 16 cycles, asserted in the RTL | every bench run, commit 0620f00 |
-| Idle standard-cell power | <= 15% of full load | IDLE_FIG | IDLE_RUN |
-| SLVT share of cells | <= 32% | SLVT_FIG | SLVT_RUN |
+| Idle standard-cell power | <= 15% of full load | 11.69% (12.99 of 111.14 mW at SS, no wire parasitics) | route-e final netlists, `checks/idle_power.tcl` |
+| SLVT share of cells | <= 32% | lane 26.2%, top 21.2%, bank 25.1% | route-d lane, route-e top, `checks/slvt_share.tcl` |
 | Lane utilization | 60% at most | 59.0% planned, 58.1% routed | route-d, `checks/utilization.tcl` |
 | Top channels | <= 12 um | 9.504 um | route-d |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.474%; top IR_FIG | signoff-lane-3; TOP_RUN |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.474%; top not measured, its grid check fails (pending) | signoff-lane-3; signoff-bank-2 |
 | Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, every sign-off run |
 | Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, every sign-off run |
 | Lane DRC and LVS (sign-off decks) | clean | pass | signoff-lane-3 |
-| Top DRC and LVS (sign-off decks) | clean | TOP_DRC | TOP_RUN |
+| Top DRC and LVS (sign-off decks) | clean | pass (DRC on 141 of the 703 windows that the deck draws) | signoff-bank-2 |
 
 Timing figures of the top rest on the SRAMs' typical-only view with a 10% derate, so they are estimates.
 
