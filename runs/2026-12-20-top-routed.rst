@@ -206,7 +206,8 @@ layout then passed 7 of 7 items each. The main figures:
    * - setup and hold slack, shift, SS (ps)
      - +879 / +21.3
    * - power in the workload run (mW)
-     - 213.9, of which 175.4 are the SRAMs' Liberty figures and the specification's budgets
+     - 213.9, of which 175.4 are macros: the eight lanes at 11.61 mW each from the lane's own run, and the
+       SRAMs as their Liberty views and the specification's budgets give them
    * - cells, cell area
      - 49,065 cells, 7,888.3 um2
    * - wire length, vias
