@@ -53,7 +53,7 @@ result and names the test or run that covers each finding. A run that does not e
      - high
      - Every clock gate is an explicit ``mimo_icg`` instance with its test enable on ``scan_en``.
      - scan shift simulation ``checks/scan_shift.sh`` on the scan-inserted netlists (all 40 chains shift on the
-       placed netlists)
+       placed netlists, and on the routed netlists of runs route-d and route-e)
    * - R7
      - Enable registers clocked from the column taps ran about 300 ps early against a 100 ps skew limit.
      - medium

@@ -226,3 +226,26 @@ cuts off only the cells west of the first M5 strap. The lane, whose grid is buil
 Flat timing across both levels (``checks/flat_timing.tcl`` on both final netlists with each level's extracted
 parasitics, the lanes' read at each instance) agrees with the top's own: setup +14.0 ps at SS, hold -3.0 ps at FF,
 and in shift +879 ps and +1.4 ps.
+
+The project's own checks then ran on the final databases of both levels (``make checks CHECK_STAGE=final``, each
+target by itself):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``checks/utilization.tcl``
+     - pass: lane 59.03% planned, 58.07% routed; channels 9.504 um
+   * - ``checks/slvt_share.tcl``
+     - pass: lane 26.15%, top 21.21%, bank 25.13% (limit 32%)
+   * - ``checks/scan_shift.sh``
+     - pass: 4 lane chains (295 flops at most) and 36 top chains (3,488 at most), 64 minutes in Icarus
+   * - ``checks/idle_power.tcl``
+     - pass: 11.69%, 12.99 of 111.14 mW of standard cells at SS, 100% of pins annotated, no wire parasitics
+   * - ``checks/flat_timing.tcl``
+     - fail: hold -3.0 ps at FF, the top's 6 endpoints; setup +14.0 ps at SS; shift met
+
+The idle power check first stopped on the final netlists, because the SAIF reader took the slashes of the flat
+names for hierarchy. Its netlists are now written with the slashes replaced.
+

@@ -31,6 +31,7 @@ run that gave it (runs are described in `runs/runs.rst`).
 | Lane utilization | 60% at most | 59.0% planned, 58.1% routed | route-d, `checks/utilization.tcl` |
 | Top channels | <= 12 um | 9.504 um | route-d |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.474%; top not measured, its grid check fails (pending) | signoff-lane-3; signoff-bank-2 |
+| Scan shift through every chain | every chain | 40 of 40 chains (4 lane, 36 top) | routed netlists of route-d and route-e, `checks/scan_shift.sh` |
 | Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, every sign-off run |
 | Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, every sign-off run |
 | Lane DRC and LVS (sign-off decks) | clean | pass | signoff-lane-3 |
