@@ -77,3 +77,8 @@ min = 4000
 [[goal]]
 figure = "bench_capacity_mbaud"
 min = 4500
+
+# Outline at RTL freeze: a 2:1 die around the eight lanes and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 67500

@@ -24,3 +24,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane's rows sized for the specification's 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5310
