@@ -136,7 +136,8 @@ module mimo_lane
   );
 
   mimo_lane_error #(
-    .ROUNDED_BITS    (ROUNDED_BITS)
+    .ROUNDED_BITS    (ROUNDED_BITS),
+    .CMA_ERROR       (1'b0)
   ) u_error_y (
     .clock           (eq_clk),
     .rounded_i       (rounded_y_i),

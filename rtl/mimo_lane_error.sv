@@ -2,11 +2,14 @@
 // saturates the rounded sum to the 7-bit symbol, forms the CMA difference R2 - |y|^2 and recodes the
 // symbol into radix-4 Booth digits. The second stage multiplies the difference by these digits for the
 // CMA error y * (R2 - |y|^2) and forms the DD error dec(y) - y. The last stage takes the error of the
-// visit's mode and rounds each component down to a power of two, as a sign and exponent code.
+// visit's mode and rounds each component down to a power of two, as a sign and exponent code. Only the
+// x-output error feeds a CMA update, since CMA writes the y-output taps as the x-output taps' orthogonal
+// counterpart: the y instance is built without the CMA product and gives the zero code in CMA mode.
 module mimo_lane_error
   import mimo_pkg::*;
 #(
-  parameter int ROUNDED_BITS
+  parameter int ROUNDED_BITS,
+  parameter bit CMA_ERROR = 1'b1
 ) (
   input  logic                               clock,
   input  logic signed [ROUNDED_BITS-1:0]     rounded_i,
@@ -198,53 +201,65 @@ module mimo_lane_error
   assign symbol_i = saturate(rounded_i);
   assign symbol_q = saturate(rounded_q);
 
-  // The squares come from a table, which maps to far less logic than a multiplier for 7-bit values.
-  // It is indexed by the symbol's bit pattern.
-  for (genvar pattern = 0; pattern < SYMBOL_VALUES; pattern++) begin : g_square
-    localparam int VALUE = pattern < SYMBOL_VALUES / 2 ? pattern : pattern - SYMBOL_VALUES;
-    assign squares[pattern] = SQUARE_BITS'(VALUE * VALUE);
-  end
-
-  // The table is read with the low bits of the rounded sum, in parallel with the range check, which
-  // keeps the saturation off the path to the difference.
-  assign table_square_i = squares[rounded_i[SYMBOL_BITS-1:0]];
-  assign table_square_q = squares[rounded_q[SYMBOL_BITS-1:0]];
-  assign square_i = saturated_square(rounded_i, table_square_i);
-  assign square_q = saturated_square(rounded_q, table_square_q);
-  assign radius = rounded_format ? RADIUS_QAM16 : RADIUS_QPSK;
-
-  // CMA difference
+  // symbol, mode and format for the error stage
   always_ff @(posedge clock) begin
-    difference <= radius - DIFFERENCE_BITS'(square_i) - DIFFERENCE_BITS'(square_q);
     difference_symbol_i <= symbol_i;
     difference_symbol_q <= symbol_q;
     difference_mode <= rounded_mode;
     difference_format <= rounded_format;
   end
 
-  // The symbol is recoded here, where the path is short, so the CMA product starts from the digits.
+  // DD error
   always_ff @(posedge clock) begin
-    for (int j = 0; j < DIGITS; j++) begin
-      difference_digits_i[j] <= booth_digit(symbol_i, j);
-      difference_digits_q[j] <= booth_digit(symbol_q, j);
-    end
-  end
-
-  // CMA product
-  assign cma_rows_i = cma_rows(difference, difference_digits_i);
-  assign cma_rows_q = cma_rows(difference, difference_digits_q);
-  assign cma_reduced_i = reduce(cma_rows_i, CMA_ROWS, 2);
-  assign cma_reduced_q = reduce(cma_rows_q, CMA_ROWS, 2);
-
-  // CMA and DD errors
-  always_ff @(posedge clock) begin
-    cma_error_i <= cma_reduced_i[0] + cma_reduced_i[1];
-    cma_error_q <= cma_reduced_q[0] + cma_reduced_q[1];
     dd_error_i <= decide(difference_symbol_i, difference_format) - difference_symbol_i;
     dd_error_q <= decide(difference_symbol_q, difference_format) - difference_symbol_q;
     error_symbol_i <= difference_symbol_i;
     error_symbol_q <= difference_symbol_q;
     error_mode <= difference_mode;
+  end
+
+  if (CMA_ERROR) begin : g_cma
+    // The squares come from a table, which maps to far less logic than a multiplier for 7-bit values.
+    // It is indexed by the symbol's bit pattern.
+    for (genvar pattern = 0; pattern < SYMBOL_VALUES; pattern++) begin : g_square
+      localparam int VALUE = pattern < SYMBOL_VALUES / 2 ? pattern : pattern - SYMBOL_VALUES;
+      assign squares[pattern] = SQUARE_BITS'(VALUE * VALUE);
+    end
+
+    // The table is read with the low bits of the rounded sum, in parallel with the range check, which
+    // keeps the saturation off the path to the difference.
+    assign table_square_i = squares[rounded_i[SYMBOL_BITS-1:0]];
+    assign table_square_q = squares[rounded_q[SYMBOL_BITS-1:0]];
+    assign square_i = saturated_square(rounded_i, table_square_i);
+    assign square_q = saturated_square(rounded_q, table_square_q);
+    assign radius = rounded_format ? RADIUS_QAM16 : RADIUS_QPSK;
+
+    // CMA difference
+    always_ff @(posedge clock) begin
+      difference <= radius - DIFFERENCE_BITS'(square_i) - DIFFERENCE_BITS'(square_q);
+    end
+
+    // The symbol is recoded here, where the path is short, so the CMA product starts from the digits.
+    always_ff @(posedge clock) begin
+      for (int j = 0; j < DIGITS; j++) begin
+        difference_digits_i[j] <= booth_digit(symbol_i, j);
+        difference_digits_q[j] <= booth_digit(symbol_q, j);
+      end
+    end
+
+    // CMA product
+    assign cma_rows_i = cma_rows(difference, difference_digits_i);
+    assign cma_rows_q = cma_rows(difference, difference_digits_q);
+    assign cma_reduced_i = reduce(cma_rows_i, CMA_ROWS, 2);
+    assign cma_reduced_q = reduce(cma_rows_q, CMA_ROWS, 2);
+
+    always_ff @(posedge clock) begin
+      cma_error_i <= cma_reduced_i[0] + cma_reduced_i[1];
+      cma_error_q <= cma_reduced_q[0] + cma_reduced_q[1];
+    end
+  end else begin : g_no_cma
+    assign cma_error_i = '0;
+    assign cma_error_q = '0;
   end
 
   // error of the visit's mode
