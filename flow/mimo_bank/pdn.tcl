@@ -35,20 +35,24 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Landing pads
-# The block's supply pins are short minimum-width M7 pads in a regular
-# array, each on a free M7 track over an M6 strap of its net, where the
-# chip's M8 straps will cross. VDD pads repeat every 20.736 um across and
-# 17.28 um up from (5.264, 1.08); VSS pads sit 10.368 um across and 10.8 um
-# up from them. Three V6 cuts 0.078 um apart join a pad to its strap.
+# M7 straps and landing pads
+# Each lane's grid meets the spine's only through M7: a minimum-width M7
+# strap on a free track runs over the whole die height at every pad column,
+# and drops through V6 into every M6 strap of its net that it crosses, in
+# the spine, the channels and the lanes. Without the straps the lanes and
+# the spine were separate pieces that only the chip's M8 would join, and
+# the grid could not be analysed as one net. The block's supply pins are
+# landing pads on these straps where the chip's M8 straps will cross: VDD
+# pads repeat every 20.736 um across and 17.28 um up from (5.264, 1.08),
+# VSS pads sit 10.368 um across and 10.8 um up from them. Three V6 cuts
+# 0.078 um apart join the strap to each M6 strap.
 set tech [ord::get_db_tech]
-set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via [$tech findVia VIA67]
 set pad_pitch_x 20.736
 set pad_pitch_y 17.28
 set pad_length 0.864
-set pad_width 0.032
+set strap_width 0.032
 set cut_pitch 0.078
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -100,6 +104,7 @@ proc covered {rects x y} {
 }
 
 set pads 0
+set strap_vias 0
 foreach {net_name sig_type first_x first_y} [list \
     VDD POWER 5.264 $vdd_strap_offset \
     VSS GROUND [expr {5.264 + $pad_pitch_x / 2}] [expr {$vdd_strap_offset + $strap_half + 8.64}]] {
@@ -113,25 +118,44 @@ foreach {net_name sig_type first_x first_y} [list \
   $bterm setIoType INOUT
   $bterm setSigType $sig_type
   for {set x $first_x} {$x < $die_width} {set x [expr {$x + $pad_pitch_x}]} {
+    set cx [ord::microns_to_dbu $x]
+    set x0 [ord::microns_to_dbu [expr {$x - $strap_width / 2}]]
+    set x1 [ord::microns_to_dbu [expr {$x + $strap_width / 2}]]
+
+    # V6 at every M6 strap of the net under the column
+    set centres {}
+    foreach rect $rects {
+      lassign $rect rx0 ry0 rx1 ry1
+      if {$rx0 > $cx || $cx > $rx1} continue
+      lappend centres [expr {($ry0 + $ry1) / 2}]
+    }
+    set centres [lsort -integer -unique $centres]
+    if {[llength $centres] == 0} continue
+    foreach cy $centres {
+      foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
+        odb::dbSBox_create $swire $via $cx [expr {$cy + [ord::microns_to_dbu $offset]}] STRIPE
+      }
+      incr strap_vias
+    }
+
+    # strap from the first to the last of them
+    set y0 [expr {[lindex $centres 0] - [ord::microns_to_dbu [expr {$pad_length / 2}]]}]
+    set y1 [expr {[lindex $centres end] + [ord::microns_to_dbu [expr {$pad_length / 2}]]}]
+    odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 STRIPE
+
+    # landing pads
     for {set y $first_y} {$y < $die_height} {set y [expr {$y + $pad_pitch_y}]} {
-      set cx [ord::microns_to_dbu $x]
       set cy [ord::microns_to_dbu $y]
       if {![covered $rects $cx $cy]} continue
-      set x0 [ord::microns_to_dbu [expr {$x - $pad_width / 2}]]
-      set x1 [ord::microns_to_dbu [expr {$x + $pad_width / 2}]]
-      set y0 [ord::microns_to_dbu [expr {$y - $pad_length / 2}]]
-      set y1 [ord::microns_to_dbu [expr {$y + $pad_length / 2}]]
-      odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 STRIPE
-      foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
-        odb::dbSBox_create $swire $via $cx [ord::microns_to_dbu [expr {$y + $offset}]] STRIPE
-      }
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m7 $x0 $y0 $x1 $y1
+      odb::dbBox_create $bpin $m7 $x0 [ord::microns_to_dbu [expr {$y - $pad_length / 2}]] \
+        $x1 [ord::microns_to_dbu [expr {$y + $pad_length / 2}]]
       $bpin setPlacementStatus FIRM
       incr pads
     }
   }
 }
+puts "M7 straps joined to M6 at $strap_vias places"
 puts "Landing pads: $pads"
 
 source $flow_dir/report.tcl
