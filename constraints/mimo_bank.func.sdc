@@ -83,9 +83,10 @@ set_max_delay -ignore_clock_latency $eq_period -from [get_ports {eq_rst_n ch_rst
 set_false_path -hold -from [get_ports {eq_rst_n ch_rst_n}]
 
 # Crossings between ch_clk and eq_clk
-# The ring pointers cross in Gray code into two-stage synchronizers, and the
-# staging data and configuration flags are read only behind the synchronized
-# pointer, so each crossing is bounded to one eq_clk period, without hold.
+# The write pointers cross in Gray code, and the read pointers as Gray codes
+# of their one-step followers, into two-stage synchronizers. The staging data
+# and configuration flags are read only behind the synchronized write pointer,
+# so each crossing is bounded to one eq_clk period, without hold.
 set_max_delay -ignore_clock_latency $eq_period -from [get_clocks ch_clk] -to [get_clocks eq_clk]
 set_max_delay -ignore_clock_latency $eq_period -from [get_clocks eq_clk] -to [get_clocks ch_clk]
 set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks eq_clk]

@@ -527,7 +527,7 @@ Crossings
    * - ring write pointers, ch to eq
      - Gray code, two-stage synchronizer
    * - ring read pointers, eq to ch
-     - Gray code, two-stage synchronizer
+     - Gray code of the one-step follower, two-stage synchronizer
    * - staging macro data, config flags
      - qualified by the synchronized write pointer
    * - ``down`` and ring reset of each domain

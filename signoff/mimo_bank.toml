@@ -79,6 +79,11 @@ what = "unread_input"
 names = ["ch_tag[3]", "ch_tag[4]", "ch_tag[5]", "ch_tag[6]"]
 reason = "the interface leaves tag bits 6 to 3 unused; the bank reads the subcarrier (bits 2 to 0) and the packet flag (bit 7)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes between the ch_clk and eq_clk trees; each is open while its launching flop's clock is low and holds the bit for half a scan_clk period (specification, Test)"
+
 # Clock-domain crossings between ch_clk and eq_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -103,7 +108,7 @@ reason = "ch_rst_n is asynchronous and enters through a reset synchronizer with 
 scheme = "reset"
 from = ["u_control.u_reset_control.u_ch_ring_reset.down", "u_control.u_reset_control.u_eq_ring_reset.down"]
 modes = ["func"]
-reason = "each domain's down flag of the ring reset handshake resets the other domain's handshake only through a synchronizer with asynchronous assertion (specification, Resets)"
+reason = "each domain's down flag is a register of its own synchronized reset; the other domain reads it through a two-stage synchronizer without reset (mimo_sync), whose output sets that side's ring reset synchronously (specification, Resets)"
 
 [[crossing]]
 scheme = "qualified"
