@@ -119,8 +119,10 @@ result and names the test or run that covers each finding. A run that does not e
        DD keeps them there.
      - high
      - In CMA mode only the x-output taps adapt, and the y-output taps are written as their orthogonal
-       counterpart. All four paths adapt freely in DD.
-     - model test ``model/tests/test_orthogonal.py``; bench run ``rotation``
+       counterpart. All four paths adapt freely in DD. The y output's CMA error is then never read, so the lane
+       no longer computes it and ``err_y`` is the zero code in CMA mode (a change after the RTL freeze).
+     - model test ``model/tests/test_orthogonal.py``; bench run ``rotation``; lane bench
+       ``tests/lane/mimo_lane_tb.sv``, which expects ``err_y`` = 0 in CMA mode
    * - S2
      - A live settings change behind an odd number of blocks discarded the lone block, so four symbols were lost
        and later data came out shifted.

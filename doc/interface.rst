@@ -257,3 +257,28 @@ Within the window either can happen.
      - edges 11 to 12
    * - ``eq_rst_n`` alone
      - edges 11 to 14
+
+Lane outputs
+------------
+
+Each lane (``mimo_lane``) is hardened once and has its own abstract. Its ports and the cycle in which its outputs
+load are given in the specification (Lanes), and the symbols and error codes in the specification (The visit,
+Error). The outputs of one visit are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - CMA mode
+     - DD mode
+   * - ``sym_x``, ``sym_y``
+     - the output's symbol
+     - the output's symbol
+   * - ``err_x``
+     - code of the x output's CMA error
+     - code of the x output's DD error
+   * - ``err_y``
+     - zero code (sign 0, exponent 0) in both components, so ``err_y`` = 0
+     - code of the y output's DD error
+
+In CMA mode ``err_y`` is zero for every symbol, including symbols whose CMA error would not be zero.

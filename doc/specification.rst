@@ -128,7 +128,7 @@ Each 14-bit tap component ``t`` is rounded to its coefficient by ``c = sat_8((t 
 Error
 ~~~~~
 
-The lane forms one error per polarization from its own symbol ``y = (yi, yq)`` (the 7-bit values), in the
+The lane forms the error of each output from that output's symbol ``y = (yi, yq)`` (the 7-bit values), in the
 visit's mode:
 
 * CMA: ``r = yi^2 + yq^2``, ``d = R2 - r``, ``e = (yi * d, yq * d)``, with R2 = 512 for QPSK and 845 for
@@ -146,6 +146,10 @@ Each error component ``e`` is then rounded down to a power of two and sent as a 
 
 For example e = -5 gives sign 1, exponent 3, standing for -4, and e = 1 gives exponent 1, standing for 1.
 ``err_x`` and ``err_y`` carry ``{q_code, i_code}``.
+
+Only the x output has a CMA error. In CMA mode the update writes the y-output taps as the counterpart of the new
+x-output taps (see Tap update) and reads no y error, so the lane does not compute one. ``err_y`` then carries the
+zero code, as the interface document states.
 
 Tap update
 ~~~~~~~~~~
@@ -920,7 +924,21 @@ Nothing is padded and no function is cut.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0620f00, the last commit that changed ``rtl/``. Both levels were taken from that RTL
-through scan, clock trees, routing and GDS, and each had a whole sign-off run (see ``runs/runs.rst``). Coverage
-of lines and branches is checked in CI from here on. An RTL change after the freeze needs a reason from a report,
-a review or a failing test, and it is listed in this section with that reason. None has been made.
+The RTL is frozen at commit 0620f00, the last commit that changed ``rtl/`` before the changes listed below. Both
+levels were taken from that RTL through scan, clock trees, routing and GDS, and each had a whole sign-off run (see
+``runs/runs.rst``). Coverage of lines and branches is checked in CI from here on. An RTL change after the freeze
+needs a reason from a report, a review or a failing test, and it is listed in this section with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The y instance of the lane's error unit computes the DD error only, and ``err_y`` carries the zero code
+       in CMA mode. ``sym_y`` and the DD error are unchanged (commit bc4b733).
+     - In CMA mode the update engine writes the y-output taps as the counterpart of the new x-output taps (second
+       review case S1) and never reads ``err_y``. The y output's CMA error had no consumer, so it was logic in
+       all eight lanes that served no function.
+     - lane bench ``tests/lane/mimo_lane_tb.sv`` at ``TAPS`` 6, 8 and 10, and the model test of the lane's
+       errors. The bank's vectors did not change, since no bank output depended on that error.

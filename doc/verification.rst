@@ -115,24 +115,30 @@ Lane bench
 ----------
 
 Two parts of the lane never show at the bank's ports. In CMA mode the update engine makes the y-output taps
-from the new x-output taps and drops the y output's error, so the CMA error of ``err_y`` is seen by no port. The
-spine also captures ``sym_`` and ``err_`` only in the cycle after the lane loads them, so the lane's output
-registers are never watched while they hold. The lane's unit test ``tests/lane/mimo_lane_tb.sv`` checks every
+from the new x-output taps and never reads ``err_y``, so the zero code that ``err_y`` must carry then is seen by
+no port. The spine also captures ``sym_`` and ``err_`` only in the cycle after the lane loads them, so the lane's
+output registers are never watched while they hold. The lane's unit test ``tests/lane/mimo_lane_tb.sv`` checks every
 output of the lane after every edge against its own reference of the lane arithmetic. It runs in ``make
 unit-test`` and also as an extra bench of the lane's sign-off configuration, where it counts for the mutants and
 coverage checks but not at a release.
 
 Besides its random visits, the unit test runs a CMA sweep in both formats. The symbol's I component takes every
-level from -66 to 65 (both saturations included) and Q a permutation of the same levels, so the CMA product
-sees every Booth digit pattern. Then, for each of the 68 error codes that a CMA symbol can give (33 for QPSK
-and 35 for 16QAM), one symbol that gives it is sent once as I and once as Q.
+level from -66 to 65 (both saturations included) and Q a permutation of the same levels, so the x output's CMA
+product sees every Booth digit pattern. Then, for each of the 68 error codes that a CMA symbol can give (33 for
+QPSK and 35 for 16QAM), one symbol that gives it is sent once as I and once as Q. The y output gets the same
+symbols, so ``err_y`` is checked for the zero code also where a CMA error would not be zero.
 
 Mutants
 -------
 
 The mutants check was run at both levels with ``-j 4``. The lane's figures count the lane bench as well as the
 bank bench, and the bank's count the bank bench only. At a release an extra bench does not count, and the bank
-bench alone catches 26 of 30 and 14 of 20 of the lane's mutants, which is just at the bar.
+bench alone catches 29 of 30 and 19 of 20 of the lane's mutants. The two that only the lane bench catches change
+the lane's output registers while they hold.
+
+The lane's figures are from the current RTL, in which the lane has no CMA error for its y output (see the
+specification, RTL freeze). The bank's figures are from the RTL before that change, and the bank's check has not
+been run again since.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +168,5 @@ These survivors of the bank's draw are left, because no test at the bank's ports
      - The address also changes in cycles in which the staging read enable is low, so only the macros' idle
        pins change. Every read sees the same address as before.
    * - Booth digits of a lane's ``err_y`` CMA product
-     - The y output's CMA error is dropped by the update engine, as above. The lane bench catches these mutants
-       at the lane's level.
+     - The update engine never read the y output's CMA error. That logic has since been removed from the lane.
 

@@ -193,7 +193,11 @@ def lane_error(y, mode, format):
 def lane(coefs, window_x, window_y, k, mode, format):
     sym_x = symbol(accumulate(coefs["xx"], coefs["xy"], window_x, window_y, k))
     sym_y = symbol(accumulate(coefs["yx"], coefs["yy"], window_x, window_y, k))
-    return LaneResult(sym_x, sym_y, lane_error(sym_x, mode, format), lane_error(sym_y, mode, format))
+
+    # The y output gives the zero code in CMA, because the update then writes the y-output taps as the
+    # counterpart of the x-output taps and has no use for its error.
+    err_y = lane_error(sym_y, mode, format) if mode == DD else ((0, 0), (0, 0))
+    return LaneResult(sym_x, sym_y, lane_error(sym_x, mode, format), err_y)
 
 
 # Tap update
@@ -402,8 +406,11 @@ class Bank:
         coefs = coefficients(taps)
 
         results = [lane(coefs, window_x, window_y, lane_index, mode, sc.format) for lane_index in range(LANES)]
-        new = update_taps(taps, window_x, window_y, k, results[k].err_x, results[k].err_y, mode, mu,
-                          self.orthogonal)
+        err_y = results[k].err_y
+        if mode == CMA and not self.orthogonal:
+            # independent y taps adapt from the y output's own CMA error, which the lane doesn't give
+            err_y = lane_error(results[k].sym_y, CMA, sc.format)
+        new = update_taps(taps, window_x, window_y, k, results[k].err_x, err_y, mode, mu, self.orthogonal)
 
         record = Visit(sc.index, sc.count, mode, mu, k, sc.start, sc.history_zero, window_x, window_y,
                        taps, new, [(r.sym_x, r.sym_y) for r in results], [(r.err_x, r.err_y) for r in results],

@@ -48,8 +48,8 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
 
-# The lane's own bench covers what the bank's ports cannot show: the y output's CMA error, which the update
-# engine never uses, and the output registers between the loads that the spine captures.
+# The lane's own bench covers what the bank's ports cannot show: the zero code of err_y in CMA mode, which the
+# update engine never reads, and the output registers between the loads that the spine captures.
 [[extra_bench]]
 top = "mimo_lane_tb"
 files = ["tests/lane/mimo_lane_tb.sv"]

@@ -263,6 +263,18 @@ def test_lane_arithmetic_and_errors():
     assert model.dd_error((10, -30), model.QAM16) == (-2, 6)
 
 
+def test_lane_y_error_is_zero_code_in_cma():
+    coefs = model.coefficients(model.centre_spike())
+    window_x = [(20, -3)] * model.WINDOW
+    window_y = [(-5, 12)] * model.WINDOW
+    cma = model.lane(coefs, window_x, window_y, 0, model.CMA, model.QAM16)
+    assert (cma.sym_x, cma.sym_y) == ((20, -3), (-5, 12))
+    assert cma.err_x == (model.error_code(20 * 436), model.error_code(-3 * 436)), cma.err_x
+    assert cma.err_y == ((0, 0), (0, 0)), cma.err_y
+    dd = model.lane(coefs, window_x, window_y, 0, model.DD, model.QAM16)
+    assert dd.err_y == (model.error_code(-3), model.error_code(-4)), dd.err_y
+
+
 def test_field_layouts():
     settings = model.decode_packet(1 | 1 << 1 | 11 << 2 | 3 << 6 | 320 << 10 | 1 << 26)
     assert settings == model.Settings(1, 1, 11, 3, 320)

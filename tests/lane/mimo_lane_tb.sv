@@ -143,15 +143,20 @@ module mimo_lane_tb;
       if (v.mode) begin
         e_i = decide(y_i, v.format) - y_i;
         e_q = decide(y_q, v.format) - y_q;
-      end else begin
+      end else if (output_pol == 0) begin
         int r2;
         int d;
         r2 = v.format ? 845 : 512;
         d = r2 - (y_i * y_i + y_q * y_q);
         e_i = y_i * d;
         e_q = y_q * d;
+      end else begin
+        // zero code on y in CMA
+        e_i = 0;
+        e_q = 0;
       end
-      v.zero_codes += int'(e_i == 0) + int'(e_q == 0);
+      if (v.mode || output_pol == 0)
+        v.zero_codes += int'(e_i == 0) + int'(e_q == 0);
       v.sym[output_pol] = {7'(y_q), 7'(y_i)};
       v.err[output_pol] = {power_code(e_q), power_code(e_i)};
     end
@@ -417,9 +422,9 @@ module mimo_lane_tb;
 
   // CMA sweep of both formats
   // The symbol's I runs over every level from beyond one saturation to beyond the other, and Q over a
-  // permutation of the same levels, so the CMA product sees every Booth digit pattern. Then, for every
-  // error code that a CMA symbol can give, one symbol that gives it, once as I and once as Q. The y output
-  // needs this directed test because its CMA error never reaches the bank's ports.
+  // permutation of the same levels, so the x output's CMA product sees every Booth digit pattern. Then, for
+  // every error code that a CMA symbol can give, one symbol that gives it, once as I and once as Q. The y
+  // output carries the same symbols, so its zero code is checked where a CMA error would not be zero.
   task automatic cma_sweep();
     bit   seen [2][2**ERROR_CODE_BITS];
     logic [ERROR_CODE_BITS-1:0] code;
