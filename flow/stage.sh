@@ -1,7 +1,7 @@
 #!/bin/sh
 # Run one stage of the flow when the content of its inputs has changed
 # usage: flow/stage.sh LEVEL STAGE
-#   STAGE: floorplan pdn scan gplace dplace cts groute droute final abstract
+#   STAGE: floorplan pdn scan gplace dplace cts groute droute eco final abstract
 # The stage is skipped when BUILD_DIR/STAGE.stamp holds the hashes of the
 # same inputs and the stage's database exists.
 set -e
@@ -10,6 +10,12 @@ stage=$2
 build_dir=${BUILD_DIR:-build/flow/$level}
 lane_dir=${LANE_BUILD_DIR:-build/flow/mimo_lane}
 mkdir -p "$build_dir/logs"
+
+# The top's final views come from its timing ECO, the lane's from detailed
+# routing
+final_source() {
+  if [ "$1" = mimo_bank ]; then echo eco; else echo droute; fi
+}
 
 shared="flow/common.tcl flow/geometry.tcl flow/report.tcl constraints/$level.func.sdc"
 case $stage in
@@ -21,7 +27,8 @@ case $stage in
   cts) inputs="$build_dir/dplace.odb flow/$level/cts.tcl flow/repair.tcl"; output=cts.odb ;;
   groute) inputs="$build_dir/cts.odb flow/global_route.tcl flow/repair.tcl"; output=groute.odb ;;
   droute) inputs="$build_dir/groute.odb flow/detail_route.tcl"; output=droute.odb ;;
-  final) inputs="$build_dir/droute.odb flow/final.tcl"; output=final.gds ;;
+  eco) inputs="$build_dir/droute.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl"; output=eco.odb ;;
+  final) inputs="$build_dir/$(final_source $level).odb flow/final.tcl"; output=final.gds ;;
   abstract) inputs="$build_dir/final.odb $build_dir/final.spef flow/abstract.tcl"; output=mimo_lane.lef ;;
   *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac

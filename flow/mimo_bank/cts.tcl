@@ -195,15 +195,36 @@ dict for {lane gate} $lane_gates {
 set spine_root [trunk_buffer clock_spine $trunk_cell $middle_x [expr {$spine_middle - $row_height}] $trunk_middle]
 set gate_root [trunk_buffer clock_gates $trunk_cell $middle_x [expr {$spine_middle - 2 * $row_height}] $trunk_middle]
 set spine_gates 0
+set port_loads {}
 foreach iterm $spine_loads {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
     move_load $iterm $gate_root
     incr spine_gates
+  } elseif {[regexp {u_symbol_collect/cr_(valid|tag)} [$inst getName]]} {
+    lappend port_loads $iterm
   } else {
     move_load $iterm $spine_root
   }
 }
-puts "Spine branch: [expr {[llength $spine_loads] - $spine_gates}] loads, gate branch: $spine_gates gates"
+puts "Spine branch: [expr {[llength $spine_loads] - $spine_gates - [llength $port_loads]}] loads, gate branch: $spine_gates gates"
+
+# Output port registers
+# cr_valid and cr_tag run on the ungated clock and cr_data below the output
+# gate, and all of them face the east pins under one port budget. On the
+# spine branch, cr_valid was clocked 53 ps after cr_data (route-e), over the
+# port skew limit. Now they hang on a buffer of the gate branch beside the
+# output gate, so that both sets share the path to the gate and are balanced
+# as two neighbouring groups.
+set output_gate [$block findInst u_datapath/u_symbol_collect/u_output_gate/u_cell]
+lassign [[$output_gate findITerm CLK] getAvgXY] found gate_x gate_y
+set port_root [trunk_buffer clock_port_registers BUFx4_ASAP7_75t_SL \
+  [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] $gate_root]
+[$block findInst clock_port_registers] setPlacementStatus PLACED
+foreach iterm $port_loads {
+  move_load $iterm $port_root
+}
+puts "Port register branch: [llength $port_loads] registers"
 
 # Supplies now, since global_connect skips the cells that must not be
 # touched later
@@ -232,10 +253,58 @@ proc gated_nets {root} {
   }
   return $found
 }
-set tree_nets [concat [gated_nets $spine_root] [gated_nets $gate_root] [gated_nets $ch_root]]
+set tree_nets [concat [gated_nets $spine_root] [gated_nets $gate_root] [gated_nets $ch_root] [list [$port_root getName]]]
 puts "Tree builder roots: [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -apply_ndr none
+
+# The tree builder left a few flops on the upper nets of the gated trees,
+# beside the buffers of the level below: six below g_hold_b[2] hung on a
+# 40 um net and saw 104 ps of clock slew at TT (route-e), against 60. Each
+# such flop moves to the output of the nearest buffer on its net, until
+# only leaf nets drive flops, and long clock wires get buffers.
+set moved 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $buffers]} continue
+    foreach flop $flops {
+      lassign [$flop getAvgXY] found x y
+      set best ""
+      set best_distance 1e18
+      foreach buffer $buffers {
+        lassign [[$buffer findITerm Y] getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      lappend moves $flop [[$best findITerm Y] getNet]
+    }
+  }
+  if {![llength $moves]} break
+  foreach {flop net} $moves {
+    move_load $flop $net
+    incr moved
+  }
+}
+puts "Flops moved from upper tree nets to leaves: $moved"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 
 # SRAM clock pins
 # On eq_clk each macro gets a buffer of its own beside its clock pins, fed
@@ -447,6 +516,13 @@ foreach group $groups {
     if {$early < 15} break
     delay_ahead_of $head BUFx4_ASAP7_75t_L
     incr added
+  }
+  # A smaller SLVT buffer, about half the step, takes the rest down to 8 ps
+  # or less, since the groups' last differences set most hold buffers.
+  if {$early >= 8} {
+    delay_ahead_of $head BUFx2_ASAP7_75t_SL
+    incr added
+    set early [expr {$target - [mean [lmap flop $flops {late_arrival $flop}]]}]
   }
   puts [format "%s: %d flops, %d delay buffers, %.1f ps from the target" [$head getName] [llength $flops] $added $early]
 }
