@@ -1,140 +1,67 @@
 Bindura-MIMO integration notes
 ==============================
 
-Bindura-MIMO is one polarization demultiplexing equalizer bank, and the chip carries four of them. Each bank is
-a hard block of 401.76 x 200.88 um. That is the outline that the flow builds from the lane's first synthesis,
-and the LEF gives the final one. The block contains eight copies of the lane block ``mimo_lane`` and eleven SRAM
-macros, three ``fakeregfile_64x64`` and eight ``fakeregfile_32x46``. It takes the channelizer's stream on the
-west edge and gives the carrier recovery its symbols on the east edge. The function, the ports and the reset
-behaviour are in the specification and the interface document. These notes give what the chip needs to place,
-supply, clock and time the block.
+Bindura-MIMO is one polarization demultiplexing equalizer bank, and the chip carries four of them. Each bank is a
+hard block in ASAP7 that takes the channelizer's stream on its west edge and gives carrier recovery its symbols on
+its east edge. Inside, eight copies of the hardened lane ``mimo_lane`` stand in two rows of four, north and south
+of a spine that holds the eleven SRAM macros, the scheduler, the update engine and the clock trunk. The block
+routes on M1 to M7. It leaves M8 and above to the chip, and on M7 it keeps one track in three free for the other
+banks' sample buses. What the ports carry, and in what order, is in the specification and the interface document.
+Here we give what the chip needs to place, supply, clock and time the block.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make views`` builds every view below from a clean checkout, running the flow of both levels where needed.
+The outline is a 2:1 rectangle, and the lanes are flush with its north and south edges. Every signal pin is
+therefore on the west or east edge, within the span of the spine (y = 62.64 to 120.96 um). The pins are M4
+rectangles of 0.192 x 0.024 um, three M4 tracks apart. The inputs, clocks, resets and scan inputs are on the west
+edge, with ``eq_clk`` on the spine's centre line. The ``cr_`` outputs and the scan outputs are on the east edge.
 
-.. list-table::
-   :header-rows: 1
+The tables below are generated from the bank's LEF abstract by ``doc/tools/pin_table.py``, and positions are the
+centres of the pins along their edge.
 
-   * - View
-     - File
-     - Notes
-   * - GDS
-     - ``build/flow/mimo_bank/final.gds``
-     - the lanes' layout merged in
-   * - LEF, bank
-     - ``build/flow/mimo_bank/views/mimo_bank.lef``
-     - outline, pins and M7 landing pads, obstructions on M1 to M6 and on M7 beside the reserved tracks
-   * - LEF, lane
-     - ``build/flow/mimo_lane/views/mimo_lane.lef``
-     - for the chip's own checks of the bank's inside. The lane's pins are listed in the specification, with
-       ``tap_coef`` of 192 bits and ``smp_x`` and ``smp_y`` of 36 bits each
-   * - Liberty
-     - ``build/flow/LEVEL/views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one per corner and level, each written from its own corner
-   * - netlist
-     - ``build/flow/LEVEL/views/LEVEL.v``
-     - final netlist, scan chains included
-   * - SPEF
-     - ``build/flow/LEVEL/views/LEVEL.spef``
-     - one extraction, since the kit has one set of RC rules
-   * - SDC
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - one per mode, kept in the repository
+.. include:: integration_pins.inc
 
-``LEVEL`` is ``mimo_bank`` or ``mimo_lane``. The corners are those of the kit.
+Supply pins
+-----------
 
-.. list-table::
-   :header-rows: 1
+The chip supplies the block only through its M7 landing pads. Each pad is a minimum-width M7 rectangle of
+0.032 x 0.864 um on a free track. The pads of one column sit on an M7 strap of the same width that runs over the
+whole height of the block and drops through V6 into every M6 strap of its net that it crosses, in the spine, the
+channels and the lanes. These straps are what join the lanes' grids to the spine's inside the block.
 
-   * - Corner
-     - Supply
-     - Temperature
-     - Use
-   * - SS
-     - 0.63 V
-     - 100 C
-     - setup, insertion, IR drop, power
-   * - TT
-     - 0.70 V
-     - 25 C
-     - reference
-   * - FF
-     - 0.77 V
-     - 0 C
-     - hold, skew
+VDD pads repeat every 20.736 um across and every 17.28 um up from (5.264, 1.08) um. VSS pads sit 10.368 um across
+and 10.8 um up from them, so the first is at (15.632, 11.88) um. A pad is left out where its net has no M6 strap
+below it, so some rows and columns of the array have gaps. The pads are placed for M8 straps of the
+chip that run east to west over the pad rows, VDD at y = 1.08 + 17.28k um and VSS at y = 11.88 + 17.28k um in the
+block's coordinates, each joined to the pads below it by V7. If the chip's M8 straps use another pitch, the pad
+rows are set to it in ``flow/mimo_bank/pdn.tcl``.
 
-The kit ships no layout for its register-file macros, so the GDS holds each of them as an empty cell with the
-macro's name, to be filled at chip assembly.
-
-Pins and layers
----------------
-
-The lanes fill the west and east edges above and below the spine, so every signal pin lies within the spine's
-span of its edge (y from 71.28 to 129.6 um in the outline above). The LEF gives each pin's position.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Edge
-     - Layer
-   * - ``eq_clk``
-     - west, at the spine's centre line
-     - M6
-   * - ``ch_clk``, ``eq_rst_n``, ``ch_rst_n``, ``ch_valid``, ``ch_tag``, ``ch_data``
-     - west
-     - M4
-   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
-     - west
-     - M4
-   * - ``cr_valid``, ``cr_tag``, ``cr_data``, ``scan_out``
-     - east
-     - M4
-   * - ``VDD``, ``VSS``
-     - landing pads over the whole block
-     - M7
-
-``eq_clk`` is on M6 because the clock trunk starts on M6 at that point. The block uses no layer above M7, and
-leaves M8 and above to the chip.
+The LEF also shows small VDD and VSS shapes on M1, M2 and M6 where the spine's rails and straps end at the west
+and east edges. They lie under the block's obstructions and are not meant for connection.
 
 Reserved M7 tracks
 ------------------
 
-One M7 track in three over the whole block is left free for the other banks' sample buses, which cross the block
-from north to south. The floorplan script puts a routing blockage on each of these tracks, so the block draws
-nothing on them, neither wires nor pads nor vias. The reserved tracks are those whose index, counted from the
-block's first M7 track at x = 0.016 um, is a multiple of three, which repeats every 0.192 um. This phase is the
-floorplan script's setting. The chip places the block on its M7 track grid so that these tracks meet its buses.
+M7 runs north to south. In the block its tracks start at x = 0.016 um with a pitch of 0.064 um, and every third
+track from the first is reserved for the other banks' sample buses. The reserved tracks lie at
+x = 0.016 + 0.192k um, for k = 0 to 1912, which is 1,913 tracks. The chip places the block so that these positions
+fall on its bus tracks, that is with the block's origin plus 0.016 um on a bus track. Mirrored about the y axis,
+the reserved tracks are at 0.080 + 0.192k um from the block's west edge as placed.
 
-The block uses the two free tracks of each three for single minimum-width wires and its landing pads, so the
-chip routes nothing over the block on M7 but its buses on the reserved tracks.
+The floorplan puts a routing blockage on every reserved track, so the block draws no wire, via or pin there. Its
+own M7 is single minimum-width wires on the free tracks: the supply straps and pads above, and short north-south
+hops of the tap broadcast. In the LEF, M7 is obstructed by one strip over each pair of free tracks, from
+x = 0.064 + 0.192k to 0.160 + 0.192k um over the full height. Each strip keeps one M7 spacing (0.032 um) from the
+wire on the reserved tracks beside it, so a minimum-width bus wire fits on every reserved track. M1 to M6 are
+obstructed over the whole block.
 
-Supply landing pads
--------------------
-
-The block's supply pins are short minimum-width M7 pads on free tracks. Each drops through V6 into an M6 strap
-of its own net, in the spine or in a lane, and is meant to sit under one of the chip's M8 straps, which connects
-to it through V7. The block's IR analysis feeds the grid at these pads only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Planned value
-   * - layer
-     - M7, minimum width, on a free track
-   * - rows, north to south
-     - VDD and VSS rows alternate 10 um apart, so each net repeats every 20 um
-   * - columns, west to east
-     - 19.2 um, which is 100 repeats of the three-track pattern, so every pad is on the same free track of its
-       repeat
-   * - strap alignment
-     - the M6 strap pitch divides the row spacing, and the lanes are placed on that grid
-
-These pitches are the floorplan script's values and are chosen to suit M8 straps that alternate VDD and VSS
-every 10 um. If the chip's M8 straps lie on another pitch, the script's row pitch follows them.
+``write_abstract_lef`` cannot write this obstruction by itself. With ``-bloat_occupied_layers``, and with its
+default bloat, it covers the whole of M7. With a bloat factor of 0 it copies the floorplan's blockages, which lie
+exactly on the reserved tracks. ``flow/views.tcl`` therefore replaces its M7 rectangle with the strips.
+``checks/m7_tracks.tcl`` holds the final database and the LEF to the reserve. No wire, via, pin or obstruction
+may come within a reserved track's wire plus one spacing, and every landing pad must be one wire on a free track.
+``make views`` runs the check after writing the LEF, together with its bad-input test.
 
 Clocks
 ------
@@ -147,27 +74,66 @@ Clocks
      - Reaches
    * - ``eq_clk``
      - 888.8 ps (1.125 GHz)
-     - the spine registers, the SRAMs, and the eight lanes through their regional gates
+     - the spine's registers, the SRAMs, and the eight lanes through their regional gates
    * - ``ch_clk``
      - 1000 ps
-     - the ingress and the staging write side in the west part of the spine, asynchronous to ``eq_clk``
+     - the ingress and the staging write side in the west of the spine
    * - ``scan_clk``
-     - 4000 ps
-     - every register in shift, through the clock mux at the root of each domain
+     - 4000 ps (250 MHz)
+     - every register, in scan shift only
 
 Setup uncertainty is 27 ps on ``eq_clk`` and 30 ps on ``ch_clk`` and ``scan_clk``. Hold uncertainty is 8 ps.
 
-``eq_clk`` insertion from the block's pin is at most 600 ps at SS to any flop or SRAM, which matches the
-neighbours' budgets. Skew is at most 100 ps across the block and 80 ps within a lane. The trunk arrivals at the
-eight regional gates lie within a 20 ps window. The chip sees only the insertion, but the window is what lets the
-eight lanes time alike against the spine. The clock report gives the measured insertion, skew and gate arrivals at
-SS and FF.
+``eq_clk`` comes from the DSP PLL. From its pin it passes the root clock mux and then a scripted trunk that runs
+east along the spine on M6 and splits as a balanced H into four column taps. Each tap feeds only the regional
+clock gates of the north and the south lane of its column. The spine's registers and the SRAMs hang from a
+separate branch that leaves the trunk at the midpoint. The insertion from the pin must stay within 600 ps at SS
+to any flop or SRAM, which matches the neighbours' budgets. The chip sees only the insertion, but the gate window
+in the table is what lets the eight lanes time alike against the spine.
 
-While ``eq_rst_n`` is low the regional gates are open, so the lanes' clocks run during the reset. With every
-subcarrier inactive they are shut.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``eq_clk`` insertion, earliest to latest flop or SRAM
+     - 600 ps at SS
+     - to be filled from the release run
+     - to be filled from the release run
+   * - ``eq_clk`` skew across the block, and within a lane
+     - 100 ps, 80 ps
+     - to be filled from the release run
+     - to be filled from the release run
+   * - trunk arrivals at the eight regional gates, window
+     - 20 ps
+     - to be filled from the release run
+     - to be filled from the release run
+   * - mean ``eq_clk`` arrival at the ``cr_`` output registers
+     -
+     - to be filled from the release run
+     - to be filled from the release run
+   * - mean ``ch_clk`` arrival at the ingress registers
+     -
+     - to be filled from the release run
+     - to be filled from the release run
+
+``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It has its own
+small tree from its root clock mux and never reaches a lane. Every crossing between the two clocks passes a
+two-stage synchronizer, either as a Gray-coded ring pointer or as a reset or handshake bit, and the staging data
+is read only behind the synchronized write pointer. The SDC bounds each crossing to one ``eq_clk`` period without
+a hold check, so the chip need not relate the two clocks.
+
+While ``eq_rst_n`` is low the regional gates are open, so the lanes see their reset. With every subcarrier
+inactive the gates stay shut and the lanes' clocks stop.
+
+Port budgets
+------------
+
+The budgets are those of the SDCs of the two modes, ``constraints/mimo_bank.func.sdc`` and
+``constraints/mimo_bank.shift.sdc``. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
+output to carry 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -175,41 +141,131 @@ Port timing
    * - Ports
      - Mode
      - Clock
-     - Delay
+     - Budget
    * - ``ch_valid``, ``ch_tag``, ``ch_data``
      - functional
      - ``ch_clk``
-     - input, 450 ps
+     - input delay 450 ps
    * - ``cr_valid``, ``cr_tag``, ``cr_data``
      - functional
      - ``eq_clk``
-     - output, 355 ps
-   * - ``scan_in``
+     - output delay 355 ps
+   * - ``scan_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out`` but chain 32
+     - functional
+     - ``eq_clk``
+     - 222.2 ps in and out (a quarter period), since they are quiet in this mode
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - functional
+     - ``ch_clk``
+     - 250 ps in and out
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``ch_valid``, ``ch_tag``, ``ch_data``, and every output
      - shift
      - ``scan_clk``
-     - input, 1.0 ns
-   * - ``scan_out``
-     - shift
-     - ``scan_clk``
-     - output, 1.0 ns
+     - 1000 ps in and out
+   * - ``eq_rst_n``, ``ch_rst_n``
+     - both
+     -
+     - at most 888.8 ps from the pin, no hold check
 
-The delays count from the mean clock arrival at the block's port registers, not from the clock pin. A
-neighbour whose registers see the same insertion therefore meets the block with the delays as written. No
-minimum delay is credited to hold, so the block pads its own input paths. Every port is assumed to be driven by a
-``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The ``ch_`` inputs are registered at the pins and the ``cr_`` outputs
-leave a register, so no port path passes through an SRAM.
+Every delay counts from the mean clock arrival at the block's own registers behind the port, not from the clock
+pin, and no minimum delay is credited to hold, so the block pads its own input paths. A neighbour whose registers
+see the same insertion therefore meets the block with the delays as written. The ``ch_`` inputs are registered at
+the pins and the ``cr_`` outputs leave a register, so no port path passes through an SRAM.
+
+Note that both SDCs take ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``, which they source. A chip flow
+that reads them needs that file or its own procedure of that name.
 
 Resets
 ------
 
-``eq_rst_n`` and ``ch_rst_n`` are asserted asynchronously and may be released in any order. Each is
-synchronized in its own domain. A reset of either one alone empties every ring and leaves every subcarrier
-inactive on both sides, so the chip's control must send the configuration packets again after it. Transfers
-sent before the first accepted cycle are dropped. That window, counted in ``ch_clk`` edges after the release,
-is in the interface document under "First accepted cycle after a reset". Its "Where requests meet" table says
-what happens to traffic during each reset.
+``eq_rst_n`` and ``ch_rst_n`` are active low, asserted asynchronously and released through a reset synchronizer
+in their own domain, in either order. Each one alone empties every ring and leaves every subcarrier inactive on
+both sides, because the two domains clear their shared state through a ring reset handshake. The chip's control
+must therefore send the configuration packets again after either reset. No port accepts a transfer while the
+logic behind it is in reset.
 
-``scan_mode`` is static in functional use and changes only while both clocks are stopped.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it resets
+     - Traffic during it
+     - First accepted cycle
+   * - ``eq_rst_n``
+     - rings, masks and settings through the handshake, the scheduler, the update engine's control, and the lanes,
+       whose ``lane_rst_n`` stays low for 8 cycles after the release
+     - blocks registered in the first cycles after ``eq_rst_n`` falls may be written and are then cleared by the
+       ring reset, and all later ones are dropped
+     - ``ch_clk`` edges 11 to 14 after the release
+   * - ``ch_rst_n``
+     - rings, masks and settings through the handshake, and the ingress
+     - dropped from the cycle in which ``ch_rst_n`` is seen low
+     - ``ch_clk`` edges 11 to 12 after the release
+
+A block presented before its window is dropped, one presented after it is accepted, and within the window either
+can happen. Visits already issued when a reset arrives finish and may still appear on ``cr_``, except that a
+visit issued before an ``eq_rst_n`` is cut off by it. ``cr_tag`` is 0 from ``eq_rst_n`` until the first visit after
+it, and ``cr_data`` is undefined until then. The interface document gives the details under "Where requests meet"
+and "First accepted cycle after a reset".
+
+Power
+-----
+
+The figures below were measured on the routed netlists of run route-e, before the last RTL change to the lane's
+error stage, and the release run replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - How it was measured
+   * - bank at full load
+     - 213.9 mW, of which 175.4 mW in the lanes (11.61 mW each) and the SRAMs
+     - sign-off power of the bench run ``workload`` at TT, with extracted parasitics
+   * - standard cells of the whole bank, full load
+     - 111.14 mW
+     - ``checks/idle_power.tcl`` at SS on the bench run ``workload``, without wire parasitics and without SRAMs
+   * - standard cells of the whole bank, idle
+     - 12.99 mW, 11.69% of full load (limit 15%)
+     - the same on the bench run ``idle``, with every subcarrier inactive
+
+When idle, the rings stay empty, no slot runs, the regional gates stay shut and the SRAMs are not enabled. The
+ingress still registers its pins on every ``ch_clk`` cycle, and the trunk and the small control registers keep
+running.
+
+IR drop
+-------
+
+The static drop limit of 3% at SS is shared between the block's two levels, because their drops add. The drop is
+analysed from the M7 pads down, so the chip's own drop from its bumps to the pads comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - top, from the M7 pads to every lane pin and spine cell
+     - 2.0%
+     - 12.6 mV
+   * - lane, from its M6 pins
+     - 1.0%
+     - 6.3 mV
+   * - both
+     - 3.0%
+     - 18.9 mV
+
+The analysis adds a budget of 1.2 mW for each of the eight ``fakeregfile_32x46`` and 1.8 mW for each of the three
+``fakeregfile_64x64``, 15.0 mW in all, to the workload's standard-cell power.
+
+SRAM timing
+-----------
+
+The kit gives its register-file macros a timing view at typical only (0.70 V, 25 C), and every corner reads it.
+The SDCs put a 10% derate on the macros' arcs in place of the 5% of the other cells. Every figure that rests on an
+SRAM path, such as the slack of the staging and tap-store reads and writes and the update loop, is therefore an
+estimate, and the run records mark it so. The port budgets and the bank's Liberty do not pass through an SRAM.
 
 Scan
 ----
@@ -232,7 +288,7 @@ Scan
    * - ``scan_en``
      - 1
      - west
-     - shift enable, opens every clock gate
+     - shift enable, opens every clock gate through its test enable
    * - ``scan_in``
      - 36
      - west
@@ -242,37 +298,92 @@ Scan
      - east
      - chain outputs
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chain ``4*l + c`` is chain ``c`` of lane ``l`` (``l``
-from 0 to 7, ``c`` from 0 to 3), and chains 32 to 35 are the spine's. Every register but the reset synchronizers
-is on a chain. The chain lengths are those of the scan-inserted netlist and are read from it.
+``scan_mode`` is static. It changes only while ``eq_clk`` and ``ch_clk`` are both stopped, and it is 0 in
+functional use. For shift, the tester stops both clocks, sets ``scan_mode`` to 1, holds ``scan_en`` at 1 and
+clocks ``scan_clk``. Every scan flop then loads its scan input, and every clock gate is open. Only shift is
+timed, and neither SDC times a capture cycle under ``scan_clk`` with ``scan_en`` at 0.
 
-IR drop share
--------------
-
-The 3% static drop at SS covers this block's two levels only. It is shared out between them because their drops
-add. The chip's own drop, from its bumps down to the block's M7 pads, comes on top of it.
+Every register but the reset synchronizers is on a chain. The kit's scan flop has only an inverted output, which
+feeds the next flop's scan input, so a chain inverts at every flop. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. For ``n`` below 32 it starts with a segment of spine flops and continues into chain ``n % 4`` of
+lane ``n / 4``, whose scan output drives ``scan_out[n]``. Chains 32 to 35 stay in the spine, and chain 32 also holds
+every ``ch_clk`` register. Lockup latches join the segments that lie on different clock trees. The chain lengths
+follow the last scan stitching and change from run to run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Share
-     - At 0.63 V
-   * - bank top, from the M7 pads to the lanes' M6 pins and the spine's cells
-     - 2.0%
-     - 12.6 mV
-   * - lane, from its M6 pins
-     - 1.0%
-     - 6.3 mV
+   * - Chains
+     - Flops per chain
+   * - 0 to 31, spine segment and lane chain
+     - to be filled from the release run
+   * - 32, spine with the ``ch_clk`` registers
+     - to be filled from the release run
+   * - 33 to 35, spine
+     - to be filled from the release run
 
-The analysis uses the workload's standard-cell power and a macro budget of 1.2 mW for each of the eight
-``fakeregfile_32x46`` and 1.8 mW for each of the three ``fakeregfile_64x64``, 8 x 1.2 + 3 x 1.8 = 15.0 mW in
-all.
+The lane abstract
+-----------------
 
-SRAM timing
------------
+The top is built on the lane's abstract, and the hand-off contains the same files. ``mimo_lane.lef`` has all the
+lane's signal pins on M5 at its spine-facing edge (its south edge as drawn, which faces the spine in both the
+north lanes, placed R0, and the south lanes, placed MX), its supply pins on its M6 straps, and obstructions over
+the whole lane on M1 to M6, where it routes. ``mimo_lane_slow.lib``, ``mimo_lane_typical.lib`` and
+``mimo_lane_fast.lib`` are its timing models. ``make views`` writes them with the same commands as the flow's
+lane abstract stage and stops if any of them differs from the files that the top was built on.
 
-The kit gives its register-file macros one timing view, at typical (0.70 V, 25 C). The block's slow and fast
-analyses use that view with a 10% derate on the macros' arcs. Every figure that rests on an SRAM path, such as the
-slack of the staging and tap-store reads and writes, is an estimate and is marked so in the run records. The port
-timing above does not pass through an SRAM and is not affected.
+Hand-off views
+--------------
+
+``make views`` builds every view of both levels from the final databases and writes them under
+``build/views/LEVEL/``, where ``LEVEL`` is ``mimo_bank`` or ``mimo_lane``. It runs the flow first where a database
+is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``LEVEL.gds``
+     - a copy of the final GDS. The top's has the lanes' layout merged in, and the kit's register-file macros,
+       which have no layout, are empty cells with the macro's name
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the final database, with the top's M7 obstruction cut back to the free tracks
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` with extracted parasitics, one OpenROAD session for each corner
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist, scan chains included, without physical-only cells
+   * - SPEF
+     - ``LEVEL.spef``
+     - the final extraction. The kit's extraction rules have one corner, so there is one file, which every corner
+       reads
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - copies of the constraints of the two modes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+   * - slow (SS)
+     - 0.63 V
+     - 100 C
+   * - typical (TT)
+     - 0.70 V
+     - 25 C
+   * - fast (FF)
+     - 0.77 V
+     - 0 C
+
+Each timing model is written in a session with its corner alone, so that no view takes another corner's
+clock-to-output. The model is written from the functional clocks alone, with no driving
+cell, uncertainty or derate. A driving cell on the clock port would be counted into every arc, and the chip
+applies its own uncertainty and derates. The top's model holds ``scan_mode`` at 0, so it describes the functional
+mode and has no arcs on ``scan_clk``. ``scan_en`` is left free, so the arcs of the scan inputs are in it.
