@@ -70,7 +70,9 @@ did not fire.
      - 1000 ps
      - one phase: eight packets back to back, traffic, then step and threshold changes in traffic, some of them
        behind an odd number of blocks (a lone block ahead of an active packet); one such packet of subcarrier 1
-       lands in staging row 13
+       lands in staging row 13; then a row sweep, in which every ring keeps eight lone blocks behind an active
+       packet and discards eight at a deactivating packet, each followed by a reactivation, so every staging
+       row's active flag is read once as 1 and once as 0
      - R1, second review case 2, the row flags
    * - ``sparse``
      - 1000 ps
@@ -94,8 +96,11 @@ did not fire.
      - 1000 ps
      - one phase: a subcarrier with both step exponents 0 and a threshold of 8 drives its taps to full scale in
        CMA mode, then keeps pushing them past it in DD mode; an odd number of blocks, then a deactivating packet;
-       reactivation and more traffic, which starts from the centre spike
-     - L1, L2, L3, tap saturation
+       reactivation and more traffic, which starts from the centre spike; beside them a step sweep on
+       subcarrier 3 (16QAM), a packet every six blocks, in turn CMA with step exponents 0 to 3 and DD with 15
+       down to 0; the generator checks in the model that every path's tap updates saturate high, saturate low
+       and stay in range, those of the x-output paths also from terms of opposite signs
+     - L1, L2, L3, tap saturation, the tap updater
    * - ``rotation``
      - 1000 ps
      - one phase: subcarrier 1 sees a 45 degree polarization rotation with noise, CMA then DD; the generator
@@ -131,27 +136,37 @@ symbols, so ``err_y`` is checked for the zero code also where a CMA error would 
 Mutants
 -------
 
-The mutants check was run at both levels with ``-j 4``. The lane's figures count the lane bench as well as the
-bank bench, and the bank's count the bank bench only. At a release an extra bench does not count, and the bank
-bench alone catches 29 of 30 and 19 of 20 of the lane's mutants. The two that only the lane bench catches change
-the lane's output registers while they hold.
-
-The lane's figures are from the current RTL, in which the lane has no CMA error for its y output (see the
-specification, RTL freeze). The bank's figures are from the RTL before that change, and the bank's check has not
-been run again since.
+The mutants and coverage checks were run at both levels on the current RTL with ``--only mutants,coverage -j 4``.
+The bank's figures count the bank bench only, which is what a release counts. A release counts no extra bench,
+so the lane's figures are given with and without the lane bench. ``signoff run --release`` runs every check and
+takes no ``--only``, so the lane's figures without the lane bench come from its configuration with the
+``extra_bench`` entry left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Benches
      - All modules
      - Control logic
    * - ``mimo_lane``
+     - bank and lane
      - 30 of 30
      - 20 of 20
-   * - ``mimo_bank``
+   * - ``mimo_lane``
+     - bank
      - 29 of 30
-     - 16 of 20
+     - 19 of 20
+   * - ``mimo_bank``
+     - bank
+     - 29 of 30
+     - 19 of 20
+
+The bars are 26 of 30 and 14 of 20. With the bank bench alone, coverage is 100% of lines and branches at the
+lane, and 100% of lines and 99.5% of branches at the bank. The one branch that no run takes is the visit
+counter's saturation at 65535, which needs that many visits of one subcarrier. The two lane mutants that only the
+lane bench catches change the lane's output registers while they hold (bit 10 of ``symbol_out`` stuck at 1, and
+``output_load`` stuck at 1), and the spine never samples them then.
 
 These survivors of the bank's draw are left, because no test at the bank's ports can see them:
 
@@ -161,12 +176,28 @@ These survivors of the bank's draw are left, because no test at the bank's ports
    * - Mutant
      - Why the ports cannot see it
    * - tap store ``read_enable`` stuck at 1
-     - The macros are read in every cycle, and no output uses the extra reads. It costs power only.
+     - The macros are read in every cycle, and no output uses the extra reads. It costs macro power only.
    * - ``lane_busy`` stuck at 1 in the regional gates
-     - The lane clocks never stop, and the lanes' results are captured on the same schedule. It costs power only.
-   * - the scheduler's staging ``read_address`` loaded in every cycle
-     - The address also changes in cycles in which the staging read enable is low, so only the macros' idle
-       pins change. Every read sees the same address as before.
-   * - Booth digits of a lane's ``err_y`` CMA product
-     - The update engine never read the y output's CMA error. That logic has since been removed from the lane.
+     - The lane clocks never stop. The lanes load their output registers only with a visit's results, and the
+       spine captures them on the same schedule. It costs clock power while the bank is idle.
 
+A third mutant of this draw, ``gate_enable[2]`` stuck at 1, survived in an earlier run of the same draw and was
+proved equivalent in the last. The proof of such an enable takes about as long as the check allows, so it can
+come back as a survivor.
+
+The specification says that the tap-store macros are not enabled and the regional gates stay shut while no
+subcarrier is active. The bench can't assert this. It sees only the bank's ports, and a probe inside ``dut``
+would not find these nets in the netlists of the gate-level runs. Neither signal reaches a port. A gate left
+open adds clock power to the idle power figure of the routed netlists. The macros' extra reads add only macro
+power, which that figure leaves out, so nothing we run sees them.
+
+Earlier draws also left the carry of one tap updater's sum (bit 20), row 13's active flag stuck at 0 and the
+scheduler's staging ``read_address`` loaded in every cycle. The step sweep of ``deactivate`` and the row sweep of
+``bringup`` now cover the first two for every tap and every row. Two related faults can't be seen at the ports
+at all:
+
+* A row's active flag stuck at 1 applies a deactivating packet behind its lone block, in place of discarding the
+  block with it. The block is discarded in the next slot because its subcarrier is inactive, and the outputs are
+  the same.
+* ``read_address`` loaded in every cycle changes only in cycles in which the staging read enable is low, so every
+  read sees the same address as before.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Verilator build and runs of the bank testbench, from the repository root: tb/run.sh [RUN ...]
+# BENCH_WORK names another folder for the build and logs (default build/bench).
 set -uo pipefail
 
 runs=(workload capacity idle bringup sparse eq_reset ch_reset overlap deactivate rotation scan)
@@ -7,7 +8,7 @@ if [[ $# -gt 0 ]]; then
   runs=("$@")
 fi
 period_ns=0.8888
-work=build/bench
+work=${BENCH_WORK:-build/bench}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 

@@ -378,7 +378,7 @@ def idle(seed, blocks):
 def bringup(seed):
     rng = np.random.default_rng(seed)
     formats = [model.QPSK, model.QAM16] * 4
-    streams = {s: random_stream(rng, formats[s], 64, 20) for s in range(8)}
+    streams = {s: random_stream(rng, formats[s], 88, 20) for s in range(8)}
     source = Source(streams)
     transfers = [packet(s, 0, format=formats[s], cma_step=11 + s % 3, dd_step=3 + s % 2,
                         threshold=16 + 4 * s) for s in range(8)]
@@ -401,12 +401,38 @@ def bringup(seed):
     transfers.append(packet(1, 0, format=formats[1], cma_step=13, dd_step=4, threshold=20, gap=3))
     transfers += source.round_robin(range(8), 37, 0, 3)
 
+    # Row sweep: every ring gets eight lone blocks held by a packet with active = 1 and paired with the next
+    # block, then eight lone blocks discarded by a packet with active = 0, each followed by a reactivation.
+    # Each step moves the ring by three entries, so the packets of eight steps fill all eight slots and every
+    # staging row's active flag is read once as 1 and once as 0.
+    sweep = len(transfers)
+    for step in range(8):
+        transfers += source.round_robin(range(8), 1, 0, 3)
+        transfers += [packet(s, 0, format=formats[s], cma_step=11 + (s + step) % 3, dd_step=3 + (s + step) % 3,
+                             threshold=16 + 4 * step, gap=3) for s in range(8)]
+        transfers += source.round_robin(range(8), 1, 0, 3)
+    for step in range(8):
+        transfers += source.round_robin(range(8), 1, 0, 3)
+        transfers += [packet(s, 0, active=0, gap=3) for s in range(8)]
+        transfers += [packet(s, 0, format=formats[s], cma_step=11 + s % 3, dd_step=3 + s % 2,
+                             threshold=2 * step, gap=3) for s in range(8)]
+
     case = Case("bringup", 1000.0, transfers)
     held = [e for e in case.result.bank.events if e[0] == "held_block"]
-    require(sorted(s for _, s, _, _ in held) == [1, 1, 2, 2, 5],
+    early = [e for e in held if e[3] < sweep]
+    require(sorted(s for _, s, _, _ in early) == [1, 1, 2, 2, 5],
             "bringup does not hold the lone blocks of subcarriers 1, 2 and 5")
-    rows = {staging_row(transfers, case.result.written, sequence) for _, _, _, sequence in held}
+    rows = {staging_row(transfers, case.result.written, sequence) for _, _, _, sequence in early}
     require(13 in rows, "bringup holds no lone block behind a packet in staging row 13")
+
+    all_rows = set(range(8 * RING_ENTRIES))
+    kept = [staging_row(transfers, case.result.written, e[3]) for e in held if e[3] >= sweep]
+    discarded = [staging_row(transfers, case.result.written, e[3]) for e in case.result.bank.events
+                 if e[0] == "lone_discard"]
+    require(len(kept) == len(all_rows) and set(kept) == all_rows,
+            "the row sweep does not hold a lone block behind an active packet in every staging row")
+    require(len(discarded) == len(all_rows) and set(discarded) == all_rows,
+            "the row sweep does not discard a lone block at a deactivating packet in every staging row")
     for _, s, block_sequence, _ in held:
         visit = next((o.visit for o in case.result.outputs if o.visit.sequences[0] == block_sequence), None)
         require(visit is not None, "held block of subcarrier %d never reached a visit" % s)
@@ -414,7 +440,8 @@ def bringup(seed):
         second = transfers[visit.sequences[1]].stream_block
         require(second[1] == first[1] + 1, "held block of subcarrier %d was not paired with its successor" % s)
     print("  bringup: lone blocks held behind %d packets in staging rows %s, largest skip %d"
-          % (len(held), " ".join(str(r) for r in sorted(rows)), case.result.bank.statistics["max_skip"]))
+          % (len(early), " ".join(str(r) for r in sorted(rows)), case.result.bank.statistics["max_skip"]))
+    print("  bringup: row sweep holds and discards a lone block behind a packet in each of the 64 staging rows")
     return case
 
 
@@ -448,23 +475,69 @@ def with_resets(name, seed):
     return Case(name, 1000.0, transfers, reset_phases=(1, 2))
 
 
+def update_outcomes(outputs, subcarrier):
+    """Outcome of every tap component's sat_14(t + d), by path, tap within its half and component.
+
+    An outcome is high, low or in range, and mixed when the two terms of d have opposite signs.
+    """
+    outcomes = {}
+    for output in outputs:
+        visit = output.visit
+        if visit.subcarrier != subcarrier:
+            continue
+        k = visit.lane
+        paths = model.PATHS if visit.mode == model.DD else ("xx", "xy")
+        for path in paths:
+            error_i, error_q = visit.errors[k][0 if path in ("xx", "xy") else 1]
+            samples = visit.window_x if path in ("xx", "yx") else visit.window_y
+            for j in range(model.TAPS):
+                v = samples[2 * k + j]
+                terms = ((model.term(v[0], error_i, 0, visit.step), model.term(v[1], error_q, 0, visit.step)),
+                         (model.term(v[0], error_q, 0, visit.step), model.term(v[1], error_i, 1, visit.step)))
+                for component in range(2):
+                    total = visit.taps_read[path][j][component] + sum(terms[component])
+                    outcome = "high" if total > 8191 else "low" if total < -8192 else "in range"
+                    seen = outcomes.setdefault((path, j % (model.TAPS // 2), component), set())
+                    seen.add(outcome)
+                    if terms[component][0] * terms[component][1] < 0:
+                        seen.add(outcome + ", mixed")
+    return outcomes
+
+
 def deactivate(seed):
     rng = np.random.default_rng(seed)
     streams = {1: random_stream(rng, model.QPSK, 156, 20), 5: random_stream(rng, model.QPSK, 156, 20)}
+    streams[3] = random_stream(rng, model.QAM16, 96, 20)
     source = Source(streams)
+
+    # Step sweep on subcarrier 3: a packet every six blocks takes turns between CMA with step exponents 0 to 3,
+    # where the terms reach the left-shift limit, and DD with step exponents 15 down to 0.
+    sweep = []
+    for step in range(16):
+        sweep.append(packet(3, 0, format=model.QAM16, cma_step=step % 4, dd_step=15 - step,
+                            threshold=65535 if step % 2 == 0 else 0, gap=5))
+        sweep += [source.block(3, 0, 5) for _ in range(6)]
+
     transfers = [packet(1, 0, cma_step=11, dd_step=3, threshold=24),
                  packet(5, 0, cma_step=0, dd_step=0, threshold=8)]
     for _ in range(61):
         transfers.append(source.block(1, 0, 5))
         transfers.append(source.block(5, 0, 5))
+        if sweep:
+            transfers.append(sweep.pop(0))
     transfers.append(packet(5, 0, active=0, gap=5))
     for _ in range(6):
         transfers.append(source.block(1, 0, 5))
         transfers.append(source.block(5, 0, 5))
+        if sweep:
+            transfers.append(sweep.pop(0))
     transfers.append(packet(5, 0, cma_step=11, dd_step=3, threshold=24, gap=5))
     for _ in range(88):
         transfers.append(source.block(1, 0, 5))
         transfers.append(source.block(5, 0, 5))
+        if sweep:
+            transfers.append(sweep.pop(0))
+    require(not sweep, "the step sweep does not fit the run")
     case = Case("deactivate", 1000.0, transfers)
 
     bank = case.result.bank
@@ -483,6 +556,21 @@ def deactivate(seed):
             "reactivation did not restart from the centre spike with zero history")
     print("  deactivate: %d full-scale tap reads (largest %d), lone block discarded, restart from the spike"
           % (len(full_scale), max(v for v, _ in full_scale)))
+
+    # Every path's updater must saturate both ways and stay in range. The x-output paths, which take the large
+    # CMA errors, must also saturate both ways from terms of opposite signs, so that the carries cross the
+    # upper bits of the sum.
+    outcomes = update_outcomes(case.result.outputs, 3)
+    for path in model.PATHS:
+        wanted = {"high", "low", "in range"}
+        if path in ("xx", "xy"):
+            wanted |= {"high, mixed", "low, mixed"}
+        for tap in range(model.TAPS // 2):
+            for component in range(2):
+                missing = wanted - outcomes.get((path, tap, component), set())
+                require(not missing, "step sweep: path %s tap %d component %d never gives %s"
+                        % (path, tap, component, ", ".join(sorted(missing))))
+    print("  deactivate: step sweep saturates every path's taps both ways, x-output paths also from mixed terms")
     return case
 
 
