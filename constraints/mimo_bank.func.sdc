@@ -52,23 +52,14 @@ set_output_delay {*}[at_mean_arrival eq_clk] -min 0 $carrier_recovery
 
 # Scan ports
 # They are quiet in this mode and get a quarter of the period, as in shift.
-# Chain 32 holds the ch_clk registers, every other chain eq_clk registers.
-set eq_scan_in [get_ports {scan_mode scan_en}]
-set eq_scan_out {}
-for {set chain 0} {$chain < 36} {incr chain} {
-  if {$chain != 32} {
-    lappend eq_scan_in [get_ports "scan_in\[$chain\]"]
-    lappend eq_scan_out [get_ports "scan_out\[$chain\]"]
-  }
-}
+# Every chain starts and ends on eq_clk registers; the ch_clk registers sit
+# inside chain 32 between lockup latches.
+set eq_scan_in [get_ports {scan_mode scan_en scan_in[*]}]
+set eq_scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}[at_mean_arrival eq_clk] -max [expr {0.25 * $eq_period}] $eq_scan_in
 set_input_delay {*}[at_mean_arrival eq_clk] -min 0 $eq_scan_in
 set_output_delay {*}[at_mean_arrival eq_clk] -max [expr {0.25 * $eq_period}] $eq_scan_out
 set_output_delay {*}[at_mean_arrival eq_clk] -min 0 $eq_scan_out
-set_input_delay {*}[at_mean_arrival ch_clk] -max 250 [get_ports {scan_in[32]}]
-set_input_delay {*}[at_mean_arrival ch_clk] -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}[at_mean_arrival ch_clk] -max 250 [get_ports {scan_out[32]}]
-set_output_delay {*}[at_mean_arrival ch_clk] -min 0 [get_ports {scan_out[32]}]
 # scan_clk is stopped in this mode, and the clock muxes keep it from every
 # register. It gets the quarter period of the other scan ports.
 set_input_delay {*}[at_mean_arrival eq_clk] -max [expr {0.25 * $eq_period}] [get_ports scan_clk]

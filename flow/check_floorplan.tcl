@@ -92,8 +92,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Scan chains: from scan_in[i] through SI and QN to scan_out[i], each in one
-# clock domain. Port and repair buffers may stand between the links.
+# Scan chains: from scan_in[i] through SI and QN to scan_out[i]. Port and
+# repair buffers may stand between the links, and at the top a lockup latch
+# (D to Q) or a lane's chain (its scan_in and scan_out pins of one bit).
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
@@ -118,39 +119,47 @@ proc chain_loads {net} {
   return $loads
 }
 
+# The links of a chain as {kind instance output bit}, and whether it reaches scan_out
 proc chain_from {index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set out [$block findBTerm "scan_out\[$index\]"]
   if {$bterm eq "NULL" || $out eq "NULL" || [$bterm getNet] eq "NULL"} {
-    return {}
+    return {0 {}}
   }
-  set flops {}
+  set links {}
   set net [$bterm getNet]
   set ended 0
-  while {$net ne "NULL" && [llength $flops] < 100000} {
+  while {$net ne "NULL" && [llength $links] < 100000} {
     set next ""
     foreach load [chain_loads $net] {
       if {$load eq $out} {
         set ended 1
-      } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
-        set next [$load getInst]
+        continue
+      }
+      if {![string match *dbITerm* $load]} continue
+      set inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        set next [list flop $inst [$inst findITerm QN] ""]
+      } elseif {$pin eq "D" && [string match DLL* $master]} {
+        set next [list latch $inst [$inst findITerm Q] ""]
+      } elseif {$master eq "mimo_lane" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        set next [list lane $inst [$inst findITerm "scan_out\[$bit\]"] $bit]
       }
     }
     if {$next eq ""} break
-    lappend flops $next
-    set net [[$next findITerm QN] getNet]
+    lappend links $next
+    set net [[lindex $next 2] getNet]
   }
-  if {!$ended} {
-    return [list {} $flops]
-  }
-  return [list $flops $flops]
+  return [list $ended $links]
 }
 
 # The root clock port of a flop, traced back through buffers, inverters,
 # clock gates and, at a clock mux, its functional input
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
+proc clock_root {inst {pin CLK}} {
+  set net [[$inst findITerm $pin] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
@@ -177,34 +186,9 @@ proc clock_root {inst} {
   return ""
 }
 
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set scan_flops [$inst getName] 0
-  }
-}
-set expected_chains [dict get {mimo_lane {0 1 2 3} mimo_bank {32 33 34 35}} $level]
-set chain_domains {}
-foreach index $expected_chains {
-  lassign [chain_from $index] flops reached
-  if {![llength $flops]} {
-    miss "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\] ([llength $reached] flops reached)"
-    continue
-  }
-  set roots {}
-  foreach flop $flops {
-    dict set scan_flops [$flop getName] 1
-    dict set roots [clock_root $flop] 1
-  }
-  if {[dict size $roots] != 1} {
-    miss "scan chain $index mixes clock roots [dict keys $roots]"
-  }
-  dict set chain_domains $index [dict keys $roots]
-  puts "scan chain $index: [llength $flops] flops from [dict keys $roots]"
-
-  # A synchronizer's first stage takes its data from a flop of another clock
-  set last [lindex $flops end]
-  set net [[$last findITerm D] getNet]
+# A synchronizer's first stage takes its data from a flop of another clock
+proc first_stage {flop} {
+  set net [[$flop findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -215,14 +199,84 @@ foreach index $expected_chains {
     if {$driver eq ""} break
     set name [[$driver getMaster] getName]
     if {[regexp {^(SDFH|DFF)} $name]} {
-      if {[clock_root $driver] ne [clock_root $last]} {
-        miss "scan chain $index ends on [$last getName], a synchronizer's first stage"
-      }
-      break
+      return [expr {[clock_root $driver] ne [clock_root $flop]}]
     }
     if {![regexp {^(BUF|INV|HB)} $name]} break
     set net [[$driver findITerm A] getNet]
   }
+  return 0
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+
+# Each chain may change clock root only through a lockup latch clocked from
+# the launching root, and no run of flops ends on a synchronizer's first
+# stage, before a port, a latch or a lane.
+set chain_count [dict get {mimo_lane 4 mimo_bank 36} $level]
+set chain_ends {}
+set chain_lanes {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [chain_from $index] ended links
+  if {!$ended} {
+    miss "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\] ([llength $links] links reached)"
+    continue
+  }
+  set roots {}
+  set lanes {}
+  set flops 0
+  set latches 0
+  set latch ""
+  set previous ""
+  foreach link $links {
+    lassign $link kind inst output bit
+    if {$kind ne "flop" && $previous ne "" && [lindex $previous 0] eq "flop" && [first_stage [lindex $previous 1]]} {
+      miss "scan chain $index has [[lindex $previous 1] getName], a synchronizer's first stage, ahead of [$inst getName]"
+    }
+    if {$kind eq "latch"} {
+      if {$previous eq "" || $latch ne ""} {
+        miss "scan chain $index has lockup latch [$inst getName] next to a port or another latch"
+      }
+      set latch $inst
+      incr latches
+      continue
+    }
+    if {$kind eq "lane"} {
+      set root [clock_root $inst eq_clk]
+      lappend lanes [list [$inst getName] $bit]
+    } else {
+      set root [clock_root $inst]
+      dict set scan_flops [$inst getName] 1
+      incr flops
+    }
+    if {$previous ne ""} {
+      set previous_root [lindex $roots end]
+      if {$latch eq "" && $root ne $previous_root} {
+        miss "scan chain $index changes from $previous_root to $root at [$inst getName] without a lockup latch"
+      } elseif {$latch ne "" && $root eq $previous_root} {
+        miss "scan chain $index has lockup latch [$latch getName] within $root"
+      } elseif {$latch ne "" && [clock_root $latch] ne $previous_root} {
+        miss "lockup latch [$latch getName] of scan chain $index is clocked from [clock_root $latch], not $previous_root"
+      }
+    }
+    lappend roots $root
+    set previous $link
+    set latch ""
+  }
+  if {$latch ne "" || ![llength $roots]} {
+    miss "scan chain $index ends on a lockup latch or holds no register"
+    continue
+  }
+  if {[lindex $previous 0] eq "flop" && [first_stage [lindex $previous 1]]} {
+    miss "scan chain $index ends on [[lindex $previous 1] getName], a synchronizer's first stage"
+  }
+  dict set chain_ends $index [list [lindex $roots 0] [lindex $roots end]]
+  dict set chain_lanes $index $lanes
+  puts "scan chain $index: $flops flops, $latches lockup latches, lanes {$lanes}, [lindex $roots 0] to [lindex $roots end]"
 }
 set left 0
 dict for {name stitched} $scan_flops {

@@ -194,10 +194,16 @@ if {$reserved < $tracks} {
   miss "$reserved of $tracks reserved M7 tracks are blocked"
 }
 
-# Chains: 32 holds the ch_clk registers, 33 to 35 the spine's eq_clk registers
-dict for {index roots} $chain_domains {
-  set expected [expr {$index == 32 ? "ch_clk" : "eq_clk"}]
-  if {$roots ne $expected} {
-    miss "scan chain $index is clocked from $roots, not $expected"
+# Chains: eq_clk registers at every port, chain 4l + c through chain c of lane l
+dict for {index ends} $chain_ends {
+  if {$ends ne "eq_clk eq_clk"} {
+    miss "scan chain $index has registers of [join $ends { and }] at its ports, not of eq_clk"
+  }
+  set expected {}
+  if {$index < 32} {
+    set expected [list [list u_lane_[expr {$index / 4}] [expr {$index % 4}]]]
+  }
+  if {[dict get $chain_lanes $index] ne $expected} {
+    miss "scan chain $index runs through lane chains {[dict get $chain_lanes $index]}, not {$expected}"
   }
 }
