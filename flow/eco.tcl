@@ -43,10 +43,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Hold takes a margin over the flow's, because flat timing across the lane
-# boundary reads hold 4 to 6 ps worse than either level timed alone. Only
-# new and resized cells may move in legalization.
-set eco_hold_margin [expr {$hold_margin + 6}]
+# Hold keeps the flow's margin, now on extracted wires: route-e lost 11 ps
+# of hold from global route to extraction and missed by 3 ps. The margin
+# also covers the 4 to 6 ps that flat timing across the lane boundary reads
+# worse than either level timed alone. Only new and resized cells may move
+# in legalization.
+set eco_hold_margin $hold_margin
 set_global_routing_layer_adjustment M2-$top_layer [dict get {mimo_lane 0.25 mimo_bank 0.15} $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 global_route -start_incremental
@@ -71,32 +73,74 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of every new, resized or moved cell lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+# Nets of every new, resized or moved cell lose their wires, and so do the
+# nets of the cells beside them in their row and the rows above and below,
+# whose pins the new cells may have closed to the router's old access
+# points (DRT-1231 on an untouched neighbour in a trial on the lane)
+proc drop_wires {net} {
+  global touched
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} return
+  dict set touched [$net getName] $net
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $locked] cells held, [dict size $touched] nets to route"
+set touched {}
+set changed {}
+set rows {}
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_step}] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  lappend changed $inst
+}
+set reach [ord::microns_to_dbu 1.0]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_step}]
+  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $near]} continue
+    foreach item [dict get $rows $near] {
+      lassign $item x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        drop_wires [$iterm getNet]
+      }
+    }
+  }
+}
+puts "ECO: [llength $locked] cells held, [llength $changed] new, resized or moved, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
 
 # Route
-detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1
+# A pin that still has no access point stops the router (DRT-1231). Its
+# net loses its wires too and the route starts again, at most three times;
+# the pin's name is read back from this stage's log.
+set log_file $build_dir/logs/eco.log
+for {set attempt 1} {[llength $changed]} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1} message]} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "ECO routing failed: $message"
+  }
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      drop_wires [$iterm getNet]
+      puts "ECO: wires of [[$iterm getNet] getName] dropped for $pin"
+    }
+  }
+}
 
 set fillers {}
 foreach vt $vt_flavours {
