@@ -12,7 +12,7 @@ BANK := $(FLOW)/mimo_bank
 SIGNOFF := build/signoff
 
 LANE_STAGES := floorplan pdn scan gplace dplace cts groute droute final
-BANK_STAGES := floorplan pdn scan gplace dplace cts groute droute final
+BANK_STAGES := floorplan pdn scan gplace dplace cts groute droute eco final
 
 .PHONY: all ci test function-checks flow-checks \
         model-test vectors-check wrapper-test unit-test bench reset4 \
@@ -126,14 +126,48 @@ bank-groute: bank-cts
 bank-droute: bank-groute
 	flow/stage.sh mimo_bank droute
 
-bank-final: bank-droute
+# Timing ECO on the routed top: repair on extracted parasitics, and routing
+# of the touched nets only
+bank-eco: bank-droute
+	flow/stage.sh mimo_bank eco
+
+bank-final: bank-eco
 	flow/stage.sh mimo_bank final
 
-# Gate arrivals, insertion and skew of eq_clk at SS and FF, and the report's
-# own bad-input test
+# Gate arrivals, insertion and skew of eq_clk at SS and FF, written to
+# doc/clock_report.rst under the run's name (CLOCK_REPORT_RUN), and the
+# report's own bad-input test
 clock-report: bank-final
-	LEVEL=mimo_bank openroad -no_init -exit flow/clock_report.tcl
+	LEVEL=mimo_bank CLOCK_REPORT_DOC=doc/clock_report.rst openroad -no_init -exit flow/clock_report.tcl
 	flow/tests/clock_report_fails.sh
+
+# Hand-off views of both levels from the final databases, one session a
+# corner. The lane's abstract must be the one that the top was built on.
+# The top's LEF is then held to the reserved M7 tracks, with the check's own
+# bad-input test.
+VIEWS ?= build/views
+VIEW_LEVELS := mimo_lane mimo_bank
+
+.PHONY: views
+
+views: bank-final
+	set -e; for level in $(VIEW_LEVELS); do \
+	  mkdir -p $(VIEWS)/$$level/logs; \
+	  cp $(FLOW)/$$level/final.gds $(VIEWS)/$$level/$$level.gds; \
+	  cp $(FLOW)/$$level/final.v $(VIEWS)/$$level/$$level.v; \
+	  cp $(FLOW)/$$level/final.spef $(VIEWS)/$$level/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS)/$$level/; \
+	  for corner in slow typical fast; do \
+	    LEVEL=$$level BUILD_DIR=$(FLOW)/$$level LANE_BUILD_DIR=$(LANE) VIEWS_DIR=$(VIEWS)/$$level VIEW_CORNER=$$corner \
+	      openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl > $(VIEWS)/$$level/logs/views.$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS)/$$level/logs/views.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	for view in mimo_lane.lef mimo_lane_slow.lib mimo_lane_typical.lib mimo_lane_fast.lib; do \
+	  cmp $(VIEWS)/mimo_lane/$$view $(LANE)/$$view || exit 1; \
+	done
+	BANK_DB=$(BANK)/final.odb BANK_LEF=$(VIEWS)/mimo_bank/mimo_bank.lef openroad -no_init -exit checks/m7_tracks.tcl
+	BANK_DB=$(BANK)/final.odb BANK_LEF=$(VIEWS)/mimo_bank/mimo_bank.lef checks/tests/m7_tracks_fails.sh $(CHECKS)/m7_tracks_fails
 
 # Floorplan and scan targets on the placed lane, and the check's own bad-input test
 # CI takes the lane through detailed placement, which costs half a minute more than global placement.
@@ -168,9 +202,9 @@ CHECKS := build/checks
 CHECK_STAGE ?= dplace
 CHECK_DBS := LANE_DB=$(LANE)/$(CHECK_STAGE).odb BANK_DB=$(BANK)/$(CHECK_STAGE).odb
 
-.PHONY: checks check-utilization check-slvt check-idle-power check-scan check-flat-timing
+.PHONY: checks check-utilization check-slvt check-idle-power check-scan check-flat-timing check-ir-split
 
-checks: check-utilization check-slvt check-idle-power check-scan check-flat-timing
+checks: check-utilization check-slvt check-idle-power check-scan check-flat-timing check-ir-split
 
 check-utilization: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(CHECK_DBS) openroad -no_init -exit checks/utilization.tcl
@@ -180,16 +214,24 @@ check-slvt: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(CHECK_DBS) openroad -no_init -exit checks/slvt_share.tcl
 	checks/tests/slvt_share_fails.sh $(CHECKS)/slvt_share_fails
 
-# Idle power from the netlists of the checked stage
+# Idle power from the netlists of the checked stage. With final databases each
+# level's extracted parasitics are read, under the netlists' names.
+IDLE_POWER_ENV := LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
+  ACTIVITY_DIR=$(CHECKS)/idle_power \
+  $(if $(filter final,$(CHECK_STAGE)),LANE_SPEF=$(CHECKS)/idle_power/mimo_lane.spef BANK_SPEF=$(CHECKS)/idle_power/mimo_bank.spef)
+
 check-idle-power: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	mkdir -p $(CHECKS)/idle_power
-	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_lane.v PLAIN_NAMES=1 openroad -no_init -exit checks/write_netlist.tcl
-	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_bank.v PLAIN_NAMES=1 openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(LANE)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_lane.v PLAIN_NAMES=1 \
+	  $(if $(filter final,$(CHECK_STAGE)),SPEF=$(LANE)/final.spef SPEF_OUT=$(CHECKS)/idle_power/mimo_lane.spef) \
+	  openroad -no_init -exit checks/write_netlist.tcl
+	DB=$(BANK)/$(CHECK_STAGE).odb NETLIST=$(CHECKS)/idle_power/mimo_bank.v PLAIN_NAMES=1 \
+	  $(if $(filter final,$(CHECK_STAGE)),SPEF=$(BANK)/final.spef SPEF_OUT=$(CHECKS)/idle_power/mimo_bank.spef) \
+	  openroad -no_init -exit checks/write_netlist.tcl
 	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
 	  checks/idle_activity.sh $(CHECKS)/idle_power
-	LANE_NETLIST=$(CHECKS)/idle_power/mimo_lane.v BANK_NETLIST=$(CHECKS)/idle_power/mimo_bank.v \
-	  sta -no_init -exit checks/idle_power.tcl
-	checks/tests/idle_power_fails.sh $(CHECKS)/idle_power_fails
+	$(IDLE_POWER_ENV) sta -no_init -exit checks/idle_power.tcl
+	$(IDLE_POWER_ENV) checks/tests/idle_power_fails.sh $(CHECKS)/idle_power_fails
 
 check-scan: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(CHECK_DBS) checks/scan_shift.sh $(CHECKS)/scan_shift
@@ -203,6 +245,12 @@ check-flat-timing: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(if $(filter final,$(CHECK_STAGE)),LANE_SPEF=$(LANE)/final.spef BANK_SPEF=$(BANK)/final.spef) \
 	  sta -no_init -exit checks/flat_timing.tcl
 	checks/tests/flat_timing_fails.sh $(CHECKS)/flat_timing_fails
+
+# Static IR drop of both levels' sign-off runs against their shares of the
+# specification's limit
+check-ir-split:
+	checks/ir_split.py $(SIGNOFF)/mimo_lane $(SIGNOFF)/mimo_bank
+	LANE_SIGNOFF=$(SIGNOFF)/mimo_lane checks/tests/ir_split_fails.sh $(CHECKS)/ir_split_fails
 
 # Full sign-off of both levels (hours; outside CI)
 signoff: clock-report

@@ -2,12 +2,21 @@
 # usage: sta -no_init -exit checks/idle_power.tcl   (after checks/idle_activity.sh)
 # BANK_NETLIST and LANE_NETLIST name the netlists that were simulated,
 # ACTIVITY_DIR holds workload.saif and idle.saif (default build/checks/idle_power).
+# BANK_SPEF and LANE_SPEF name each level's parasitics under those netlists'
+# names (checks/write_netlist.tcl with SPEF); without them no wire is counted.
 set limit_pct 15.0
 set annotated_limit_pct 95.0
+set unannotated_limit 0
 set work [expr {[info exists ::env(ACTIVITY_DIR)] ? $::env(ACTIVITY_DIR) : "build/checks/idle_power"}]
 set bank_netlist [expr {[info exists ::env(BANK_NETLIST)] ? $::env(BANK_NETLIST) : "build/flow/mimo_bank/synth.v"}]
 set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "build/flow/mimo_lane/synth.v"}]
 set scope power_trace/bench/dut
+set parasitics [expr {[info exists ::env(BANK_SPEF)] + [info exists ::env(LANE_SPEF)]}]
+if {$parasitics == 1} {
+  puts "MISS parasitics for only one level"
+  puts "IDLE POWER FAIL"
+  exit 1
+}
 
 # One session for each run, so that no activity of one run is left over in the other
 if {![info exists ::env(POWER_RUN)]} {
@@ -36,6 +45,19 @@ if {![info exists ::env(POWER_RUN)]} {
       continue
     }
     set annotated_pct [expr {100.0 * $annotated / ($annotated + $left)}]
+    if {$parasitics} {
+      if {![regexp -line {^PARASITICS (\d+) (\d+)$} $output -> bare unloaded]} {
+        puts "MISS no parasitics annotation for the run $run, see $log"
+        incr misses
+        continue
+      }
+      puts [format "FIGURE idle_power_%s_unannotated_drivers %d" $run $bare]
+      puts "$run: $unloaded drivers without a load have no parasitics"
+      if {$bare > $unannotated_limit} {
+        puts "MISS the run $run leaves $bare drivers with loads without parasitics, over $unannotated_limit"
+        incr misses
+      }
+    }
     puts [format "FIGURE idle_power_%s_annotated_pct %.1f" $run $annotated_pct]
     if {$annotated_pct < $annotated_limit_pct} {
       puts [format "MISS the run %s annotates %.1f%% of the pins, under %.0f%%" $run $annotated_pct $annotated_limit_pct]
@@ -80,6 +102,16 @@ foreach netlist [list $lane_netlist $bank_netlist] {
   read_verilog $netlist
 }
 link_design mimo_bank
+
+# Parasitics, each lane's at its instance
+# With them the clocks are propagated, as the routed tree drives them.
+if {$parasitics} {
+  read_spef $::env(BANK_SPEF)
+  foreach lane [get_cells -filter "ref_name == mimo_lane" *] {
+    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+  }
+  set ::clock_tree_built 1
+}
 read_sdc constraints/mimo_bank.func.sdc
 
 # Activity of the run, then power by group
@@ -90,6 +122,42 @@ if {![file exists $activity]} {
 }
 read_saif -scope $scope $activity
 report_activity_annotation
+
+# Drivers without parasitics
+# A driver without a load (a clock tree's dummy load, an unused SRAM output or
+# input port) has no wire and so no parasitics, and is counted apart.
+if {$parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set bare 0
+  set unloaded 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {[set pin [get_pins -quiet $name]] ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      set own_pins 1
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set own_pins 0
+    } else {
+      puts "unknown driver $name"
+      incr bare
+      continue
+    }
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] <= $own_pins} {
+      incr unloaded
+    } else {
+      puts "no parasitics at $name"
+      incr bare
+    }
+  }
+  puts "PARASITICS $bare $unloaded"
+}
+
 report_power
 set groups [sta::design_power [sta::cmd_scene]]
 set total [lindex $groups 3]

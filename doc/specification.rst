@@ -821,18 +821,56 @@ the standard cells only, without macro power.
 Test
 ----
 
-Every register but the reset synchronizers is scanned. Each lane has four chains and the spine has four, 36 in
-all. Chain ``4*l + c`` is chain ``c`` of lane ``l``, and chains 32 to 35 are the spine's. Chain ``n`` runs from
-``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. A lane's chains pass through its pins on
-the spine-facing edge.
+Every register but the reset synchronizers is scanned, in 36 chains. Chain ``n`` runs from ``scan_in[n]`` on
+the west edge to ``scan_out[n]`` on the east edge. Below 32, chain ``4*l + c`` first passes a segment of spine
+registers and then enters chain ``c`` of lane ``l`` through the lane's pins on the spine-facing edge. No spine
+register follows the lane's ``scan_out`` pin. Chains 32 to 35 stay in the spine.
+
+Test time follows the longest chain, so the spine's registers are shared out until every chain holds about the
+mean: a lane chain takes the mean less the lane's own chain, and a spine chain takes the mean. The longest chain
+may be at most 15% over the mean. The table gives the lengths in the placed top, with the lane's chains of 275
+and 276 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Spine registers
+     - Lane registers
+     - Length
+   * - 0 to 31
+     - 257 to 289
+     - 275 or 276
+     - 532 to 564
+   * - 32
+     - 540 (462 on ``ch_clk``)
+     - none
+     - 540
+   * - 33 to 35
+     - 547 or 548
+     - none
+     - 547 or 548
+
+The longest chain (564 registers) is 2.9% over the mean of 548. The segments move by a few registers from one
+placement to the next.
+
+Every register at a port is on the ``eq_clk`` tree, because the ``ch_clk`` tree reaches its registers about
+300 ps earlier and the port registers must stay within the port skew limit in shift. All ``ch_clk`` registers
+therefore sit in the middle of chain 32, between two runs of ``eq_clk`` registers. Where a chain passes from one
+tree to the other, a lockup latch (``DLLx1``) stands between the last register of one tree and the first of the
+next. It is clocked with the register that launches into it and is open while that clock is low, so it holds
+each bit for half a ``scan_clk`` period, which covers the difference between the trees. Chain 32 has the only
+two lockup latches.
+
+A link between two clock groups (the registers under one clock gate) costs a hold buffer, so each segment is
+cut at a group's edge where one lies within 4% of a share of its planned end. Every lane chain has one such
+link into the lane, and the placed top has 53 more inside the spine.
 
 The flow has no scan insertion step that we can use, because the kit's flop that synthesis maps to has no scan
 twin among the cells that the flow allows (the kit's scan flops are excluded). Our own script therefore swaps a
-scan flop in for every register after placement and stitches the chains by location. Each chain stays in one
-clock domain and one branch of the trunk, or has a lockup latch where it leaves one. In the spine this happens
-once, where the ``ch_clk`` registers at the head of a chain give way to ``eq_clk`` registers. No chain ends on a
-synchronizer's first stage, so a value that such a stage captures from the other domain passes at least one more
-flop before it reaches ``scan_out``.
+scan flop in for every register after placement and stitches the chains by location. No chain ends on a
+synchronizer's first stage, and neither does a run of registers ahead of a lockup latch or a lane, so a value
+that such a stage captures from the other domain passes at least one more flop first.
 
 A scan shift simulation on the scan-inserted netlists of both levels shifts a pattern through every chain and
 checks each chain's length and contents at ``scan_out``. It is one of the project's own checks.
@@ -840,9 +878,9 @@ checks each chain's length and contents at ``scan_out``. It is one of the projec
 Sizing
 ------
 
-The plan put a lane at 24,000 cells, about 3,600 um2, and left ``TAPS`` to be set within 6 to 10 at the
-first synthesis to bring the lane nearest to that. The lane's MACs, the half-set and the tap store follow
-``TAPS``, and throughput does not.
+The plan put a lane at 24,000 cells, about 3,600 um2, and the top at 16,000 cells. It left ``TAPS`` to be set
+within 6 to 10 at the first synthesis to bring the lane nearest to its figure. The lane's MACs, the half-set and
+the tap store follow ``TAPS``, and throughput does not.
 
 .. list-table::
    :header-rows: 1
@@ -872,33 +910,51 @@ A half-set is 4 paths x ``TAPS/2`` taps x 2 components x 14 bits, which is 4 x 3
 ``TAPS`` = 6, and the broadcast rounds it to 4 x 3 x 2 x 8 = 192 coefficient bits. A tap-store row holds one
 half-set, so the store needs ceil(56 x 6 / 46) = 8 macros side by side.
 
-The first synthesis of the lane gave these counts.
+The lane's counts at synthesis are given below. The first synthesis was of the lane RTL of commit 4baeccb,
+before the lane's rework. The second is of the lane RTL of commit bc4b733, whose y output has no CMA error. Each
+synthesis ran as the flow's does, with ``TAPS`` set in the package or in a copy of it.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TAPS``
+     - Lane RTL
      - Cells
      - Cell area
    * - 8
+     - commit 4baeccb
      - 33,793
      - 4,014 um2
    * - 6
+     - commit 4baeccb
      - 26,393
      - 3,104 um2
+   * - 8
+     - commit bc4b733
+     - 25,935
+     - 3,267 um2
+   * - 6
+     - commit bc4b733
+     - 20,777
+     - 2,593 um2
    * - planned
+     -
      - 24,000
      - about 3,600 um2
 
-``TAPS`` = 6 comes nearest, and it is the smallest value allowed, so the lane stays 10% above the plan and the
-planned size is corrected to about 26,400 cells a lane. Its cells are smaller than the plan assumed, so its
-area is below the planned 3,600 um2, and the outline derivation uses the measured area.
+At the first synthesis ``TAPS`` = 6 came nearest, and as the smallest value allowed it left the lane 10% above
+the plan, so the lane's planned size was corrected to about 26,400 cells. The reworked lane is smaller. With the
+RTL of commit bc4b733, 8 taps come nearer to the plan's 24,000 cells (8% above) than 6 taps do (13% below). The
+design is built with ``TAPS`` = 6. The lane's cells are smaller than the plan assumed, so its area stays below
+the planned 3,600 um2 at either value, and the outline derivation uses the measured area.
 
-The plan counted about 10,700 flops of the top's own registers, with eight taps. The largest part is the
-update engine's hold of the taps. The tap store delivers a half-set of 14-bit taps every cycle, and the engine
-keeps each for 11 cycles until the chosen lane's error returns, which is 336 x 11 = 3,696 flops at ``TAPS`` =
-6, against 4,928 with eight taps. The top synthesizes to 38,835 cells with about 10,900 flops, against the 16,000
-cells that the plan gave the top. After the lane's rework the lane synthesizes to 22,188 cells.
+The top's planned size is corrected to about 38,800 cells, which is what it synthesizes to (38,835 cells with
+10,929 flops), against the 16,000 that the plan gave it. About two thirds of the top (25,233 cells) is the update
+engine. The engine holds each visit's taps from the tap read until the chosen lane's error returns in cycle 11,
+and a new visit starts every two cycles, so 11 half-sets of 336 bits are held at once (six stages for half A and
+five for half B). That is 336 x 11 = 3,696 flops at ``TAPS`` = 6, and 4,928 with eight taps. The engine's tap
+updater makes the new taps of one half-set a cycle, with one update unit for each of the 12 taps of a half-set
+(4 paths x 3 taps). Each unit is 1,175 cells, so the updater is 14,100 cells.
 
 .. list-table::
    :header-rows: 1
@@ -907,17 +963,22 @@ cells that the plan gave the top. After the lane's rework the lane synthesizes t
      - Cells at synthesis
      - Source
    * - lane, each
-     - 22,188
-     - current RTL, ``TAPS`` = 6
+     - 20,777
+     - lane RTL of commit bc4b733, ``TAPS`` = 6
    * - eight lanes
-     - 177,504
+     - 166,216
      -
    * - top (spine)
      - 38,835
-     - current RTL
+     - top RTL of commit 0620f00
    * - bank
-     - 216,339
+     - 205,051
      -
+
+The sign-off configuration sets each level's ``cells`` to twice the plan's first estimate, 48,000 for the lane
+and 32,000 for the top. This is a ceiling and not the planned size. Synthesis settings alone can move a count by
+about half, and the sign-off size check allows up to 1.5 times the ceiling (72,000 and 48,000 cells), which both
+levels meet.
 
 Nothing is padded and no function is cut.
 
