@@ -253,10 +253,14 @@ check-ir-split:
 	LANE_SIGNOFF=$(SIGNOFF)/mimo_lane checks/tests/ir_split_fails.sh $(CHECKS)/ir_split_fails
 
 # Full sign-off of both levels (hours; outside CI)
+# Every part runs even when an earlier one fails, and the target fails at the
+# end if any did.
 signoff: clock-report
-	signoff run signoff/mimo_lane.toml
-	signoff run signoff/mimo_bank.toml
-	$(MAKE) -k checks CHECK_STAGE=final
+	status=0; \
+	signoff run signoff/mimo_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mimo_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/bench build/tests
