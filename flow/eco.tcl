@@ -74,9 +74,12 @@ foreach inst $locked {
 }
 
 # Nets of every new, resized or moved cell lose their wires, and so do the
-# nets of the cells beside them in their row and the rows above and below,
-# whose pins the new cells may have closed to the router's old access
-# points (DRT-1231 on an untouched neighbour in a trial on the lane)
+# small nets of the cells beside them in their row and the rows above and
+# below, whose pins the new cells may have closed to the router's old
+# access points (DRT-1231 on an untouched neighbour in a trial on the lane).
+# Large nets of the neighbours keep their wires: route-g's first ECO routed
+# two scan enable nets again whole, and pins of theirs far from any change
+# were then left without access.
 proc drop_wires {net} {
   global touched
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} return
@@ -86,6 +89,14 @@ proc drop_wires {net} {
     odb::dbWire_destroy $wire
   }
 }
+
+proc small_net {net} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 6}]
+}
+
 set touched {}
 set changed {}
 set rows {}
@@ -101,8 +112,10 @@ foreach inst [$block getInsts] {
   }
   lappend changed $inst
 }
-set reach [ord::microns_to_dbu 1.0]
-foreach inst $changed {
+
+proc clear_around {inst} {
+  global rows row_step
+  set reach [ord::microns_to_dbu 1.0]
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_step}]
   foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
@@ -111,34 +124,57 @@ foreach inst $changed {
       lassign $item x0 x1 other
       if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
       foreach iterm [$other getITerms] {
-        drop_wires [$iterm getNet]
+        if {[small_net [$iterm getNet]]} {
+          drop_wires [$iterm getNet]
+        }
       }
     }
   }
+}
+
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    drop_wires [$iterm getNet]
+  }
+  clear_around $inst
 }
 puts "ECO: [llength $locked] cells held, [llength $changed] new, resized or moved, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
 
 # Route
-# A pin that still has no access point stops the router (DRT-1231). Its
-# net loses its wires too and the route starts again, at most three times;
-# the pin's name is read back from this stage's log.
+# A pin that still has no access point stops the router (DRT-1231). The
+# small nets around its cell, and its own if small, lose their wires and the
+# route starts again; the pin's name is read back from this stage's log.
+# After four such stops every signal wire goes and the router starts from
+# the guides alone, as detailed routing did.
 set log_file $build_dir/logs/eco.log
 for {set attempt 1} {[llength $changed]} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/eco.drc.rpt -verbose 1} message]} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+  if {![string match *DRT-1231* $message] || $attempt == 5} {
     error "ECO routing failed: $message"
+  }
+  if {$attempt == 4} {
+    set dropped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    puts "ECO: every signal wire dropped ($dropped nets) after four stops"
+    continue
   }
   set handle [open $log_file]
   set text [read $handle]
   close $handle
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  foreach {match pin} $pins {
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} {
+    if {$iterm eq "NULL"} continue
+    if {[small_net [$iterm getNet]]} {
       drop_wires [$iterm getNet]
-      puts "ECO: wires of [[$iterm getNet] getName] dropped for $pin"
     }
+    clear_around [$iterm getInst]
+    puts "ECO: wires around $pin dropped"
   }
 }
 

@@ -174,3 +174,58 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 0 (deck, 141 windows)
      - 38,835 (synthesis)
      - 7,888.3
+   * - lane-synth-taps8-b
+     - commit bc4b733, TAPS 8 in a scratch copy
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,935
+     - 3,267.4
+   * - route-f
+     - RTL of commit bc4b733, flow of commit 8163119
+     - lane
+     - GDS and abstract
+     - +39.0
+     - 0
+     - +38.3 (SS), +12.9 (FF)
+     - 0
+     - 0
+     - 22,259
+     - 2,805.1
+   * - signoff-lane-4
+     - route-f
+     - lane
+     - full sign-off run, SIGNOFF PASS, recorded
+     - +39.0
+     - 0
+     - +13.8 (FF)
+     - 
+     - 0 (deck)
+     - 20,777 (synthesis)
+     - 2,805.1
+   * - channels-closed
+     - route-e's synthesis and lane views, flow of commit effd488 with the channels blocked
+     - top
+     - global placement
+     - -74.1 ideal
+     - -824.2
+     - 
+     - 
+     - 
+     - 40,148
+     - 6,964.8
+   * - channels-reach
+     - as channels-closed, channels open for 12.96 um from the spine
+     - top
+     - global placement
+     - +17.2 ideal
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
