@@ -150,14 +150,10 @@ output to carry 5 fF.
      - functional
      - ``eq_clk``
      - output delay 355 ps
-   * - ``scan_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out`` but chain 32
+   * - ``scan_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
      - functional
      - ``eq_clk``
      - 222.2 ps in and out (a quarter period), since they are quiet in this mode
-   * - ``scan_in[32]``, ``scan_out[32]``
-     - functional
-     - ``ch_clk``
-     - 250 ps in and out
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``ch_valid``, ``ch_tag``, ``ch_data``, and every output
      - shift
      - ``scan_clk``
@@ -307,8 +303,9 @@ Every register but the reset synchronizers is on a chain. The kit's scan flop ha
 feeds the next flop's scan input, so a chain inverts at every flop. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. For ``n`` below 32 it starts with a segment of spine flops and continues into chain ``n % 4`` of
 lane ``n / 4``, whose scan output drives ``scan_out[n]``. Chains 32 to 35 stay in the spine, and chain 32 also holds
-every ``ch_clk`` register. Lockup latches join the segments that lie on different clock trees. The chain lengths
-follow the last scan stitching and change from run to run.
+every ``ch_clk`` register, between two runs of ``eq_clk`` registers, so that every chain starts and ends on an
+``eq_clk`` register. A lockup latch (``DLLx1``, open while its clock is low) joins the two trees at each change in
+chain 32. The chain lengths follow the last scan stitching and change from run to run.
 
 .. list-table::
    :header-rows: 1
