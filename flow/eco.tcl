@@ -24,6 +24,70 @@ proc slack_row {label} {
 }
 slack_row before
 
+# Insertion
+# route-g's first final database reached 602.7 ps of eq_clk insertion at SS
+# against 600, at the far flops of the operand gate's 648 registers, the
+# latest group, whose mean the tree stage set as every group's target. The
+# clock cells on the way to the latest flop that are not yet SLVT (the
+# group's delay buffers and its gate) take the faster flavour, the cell
+# nearest the flop first, until the latest arrival is 5 ps inside the limit.
+# This moves the whole group earlier, so it comes ahead of the hold repair.
+set insertion_target 595.0
+proc latest_sink {} {
+  set latest ""
+  set latest_arrival 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![llength [get_property $pin clocks]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  return [list $latest $latest_arrival]
+}
+proc clock_path_cells {pin} {
+  set cells {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    lappend cells $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+set faster {_R _L _L _SL}
+set clock_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  lassign [latest_sink] sink arrival
+  if {$sink eq "" || $arrival <= $insertion_target} break
+  set swapped 0
+  foreach inst [clock_path_cells $sink] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG).*(_R|_L)$} $master -> kind flavour] || [$inst isDoNotTouch]} continue
+    set new_master [regsub {(_R|_L)$} $master [dict get $faster $flavour]]
+    puts [format "ECO: %s to %s, latest arrival %.1f ps at %s" [$inst getName] $new_master $arrival [get_full_name $sink]]
+    replace_cell [get_cells [$inst getName]] $new_master
+    incr clock_swaps
+    set swapped 1
+    break
+  }
+  if {!$swapped} break
+}
+puts "ECO: $clock_swaps clock cells swapped to a faster flavour"
+
 # Hold by threshold voltage
 # Buffers for hold need new wires. On the top, 270 of them put the router's
 # pin access at odds with the wires around them (DRT-1231 four times, on
@@ -87,6 +151,39 @@ if {[dict size $stuck]} {
   puts "ECO: [dict size $stuck] endpoints below the margin with no cell left to slow"
 }
 puts "ECO: $swaps cells swapped to a slower flavour"
+
+# Slew
+# Extracted wires left two pins 5 ps over the 320 ps limit at SS
+# (route-g). The driver of each net with a pin over the limit takes the
+# faster flavour, once or twice.
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  if {![dict size $drivers]} break
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {(_R|_L)$} $master -> flavour] || [$inst isDoNotTouch]} continue
+    set new_master [regsub {(_R|_L)$} $master [dict get $faster $flavour]]
+    puts "ECO: $name to $new_master for slew"
+    replace_cell [get_cells $name] $new_master
+    incr slew_swaps
+  }
+}
+puts "ECO: $slew_swaps drivers swapped to a faster flavour for slew"
 slack_row after
 
 save_stage eco
