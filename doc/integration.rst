@@ -89,7 +89,8 @@ east along the spine on M6 and splits as a balanced H into four column taps. Eac
 clock gates of the north and the south lane of its column. The spine's registers and the SRAMs hang from a
 separate branch that leaves the trunk at the midpoint. The insertion from the pin must stay within 600 ps at SS
 to any flop or SRAM, which matches the neighbours' budgets. The chip sees only the insertion, but the gate window
-in the table is what lets the eight lanes time alike against the spine.
+in the table is what lets the eight lanes time alike against the spine. The figures are those of run route-g,
+on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full).
 
 .. list-table::
    :header-rows: 1
@@ -100,16 +101,16 @@ in the table is what lets the eight lanes time alike against the spine.
      - FF
    * - ``eq_clk`` insertion, earliest to latest flop or SRAM
      - 600 ps at SS
-     - to be filled from the release run
-     - to be filled from the release run
+     - 512.2 to 594.9 ps
+     - 314.2 to 395.3 ps
    * - ``eq_clk`` skew across the block, and within a lane
      - 100 ps, 80 ps
-     - to be filled from the release run
-     - to be filled from the release run
+     - 82.7 ps, 10.4 ps
+     - 81.1 ps, 7.6 ps
    * - trunk arrivals at the eight regional gates, window
      - 20 ps
-     - to be filled from the release run
-     - to be filled from the release run
+     - 7.9 ps (339.2 to 347.1 ps)
+     - 6.3 ps (216.2 to 222.5 ps)
    * - mean ``eq_clk`` arrival at the ``cr_`` output registers
      -
      - to be filled from the release run
@@ -313,11 +314,11 @@ chain 32. The chain lengths follow the last scan stitching and change from run t
    * - Chains
      - Flops per chain
    * - 0 to 31, spine segment and lane chain
-     - to be filled from the release run
+     - 529 to 564 (254 to 289 spine flops and 275 or 276 lane flops)
    * - 32, spine with the ``ch_clk`` registers
-     - to be filled from the release run
+     - 540 and two lockup latches
    * - 33 to 35, spine
-     - to be filled from the release run
+     - 547 to 552
 
 The lane abstract
 -----------------
