@@ -71,7 +71,8 @@ def level_drops(folder, level):
     drops = {}
     for rail, fields in reports.items():
         drop_pct = 100.0 * fields["Worstcase IR drop"] / supply
-        if abs(drop_pct - fields["Percentage drop"]) > 0.01:
+        # the volts carry three significant digits, so they agree with the percentage to half a percent of it
+        if abs(drop_pct - fields["Percentage drop"]) > 0.01 + 0.005 * fields["Percentage drop"]:
             raise Miss(f"{level} {rail}: {fields['Worstcase IR drop']} V of {supply} V is {drop_pct:.3f}%, "
                        f"the report says {fields['Percentage drop']}%")
         drops[rail] = drop_pct

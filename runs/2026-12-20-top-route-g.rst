@@ -76,3 +76,68 @@ Channels
 --------
 
 The channels stay open (see the record of the middle channel).
+
+Routing, ECO and final
+----------------------
+
+Global routing had no overflow (setup +60.0 ps and hold +4.5 ps at FF on its estimates), and detailed routing
+ended with 0 markers after 30 minutes. Extracted, the top read setup +12.2 ps at SS and hold -8.2 ps at FF. The
+ECO stage (see its record) swapped the operand gate to LVT for insertion, 231 cells to slower flavours for hold and
+two drivers to faster ones for slew.
+
+Sign-off (signoff-bank-4)
+-------------------------
+
+The tool's last line::
+
+    SIGNOFF FAIL mimo_bank (not signed off): 23 passed; failed: equiv, rtl, drc, clocks, record; open: ir, slack
+
+``clocks`` and ``record`` failed only on pending rows that nothing failed under any more, and ``equiv`` and ``rtl``
+on a pattern of the configuration that the tool refused (``[[inserted]] ports: u_lane_*/scan_in* matches no port of
+the final netlist``); the configuration is back as before, and ``--only equiv,rtl`` then failed on the real
+difference::
+
+    fail macros: 32 of 3496 macro inputs differ from the synthesised netlist: u_lane_7/scan_in[0], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-bank-2 (route-e)
+     - signoff-bank-4 (route-g)
+   * - grid
+     - fail, VDD and VSS in pieces
+     - pass
+   * - ir
+     - not computed
+     - 21.0% (VDD), 13.2% (VSS), limit 2.0%
+   * - slack
+     - hold -3.0 ps at FF, functional, 6 endpoints
+     - hold met in functional mode; -1.9 ps in shift at FF, 1 endpoint
+   * - clocks
+     - port skew 52.8 ps (limit 44.4), slew 103.9 ps (limit 60), shift port skew 298 ps (limit 200)
+     - pass
+   * - electrical
+     - pass
+     - pass (2 slew misses of 5 ps fixed by the ECO)
+   * - drc
+     - pass on its 141 windows
+     - 2 markers of M6.W.3 on its 141 windows
+   * - equiv
+     - pass
+     - 32 lane scan inputs differ
+
+The IR drop is the first that the tool could compute on the top. Over the spine the median drop is 1.6% and
+the 99th percentile 8.5%; the worst, 21.0%, is at a clock buffer of the update engine 45 um down the middle
+channel, which has no M7 strap and is fed only along its M5 straps, and 12.2% at the tap store in the spine
+centre. The lanes' own pins read 2.5% at worst. The grid needs M7 straps on more free tracks over the spine
+centre, and the middle channel closed beyond the spine or given straps of its own.
+
+The equivalence difference comes from the new chains: each lane's scan input now comes from the last flop of a
+spine run. Stitching the lane's chain first and the spine run after it keeps every lane's scan input on its port,
+and the spine flop that then reads the lane's scan output in shift ignores it with ``scan_en`` at 0.
+
+Own checks on the final databases (route-f and route-g): utilization and channels, SLVT share (top 20.7%), scan
+shift through all 40 chains, flat timing (setup +12.2 ps at SS, hold +1.6 ps at FF, shift met) and idle power
+(10.46% of full load with extracted parasitics) pass; the IR split fails with the top's drop. ``make views`` on
+route-g passes, with the M7 check at 0 shapes on reserved tracks and 350 landing pads on free ones.

@@ -229,3 +229,36 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 
      - 
      - 
+   * - route-g
+     - lane of route-f, flow of commit 7e46792 to detailed route, ECO and final of commit 23cf317
+     - top
+     - GDS, after the ECO
+     - +12.2
+     - 0
+     - +5.9 (SS), -1.5 (FF, ``scan_en`` free)
+     - 0
+     - 0
+     - 50,390
+     - 7,998.5 (global route)
+   * - signoff-bank-3
+     - route-g's first final database (ECO of commit 33ffc22)
+     - top
+     - full sign-off run, stopped by the kernel at the equivalence check
+     - +12.2
+     - 0
+     - -2.9 (FF, shift)
+     - 
+     - 
+     - 38,835 (synthesis)
+     - 
+   * - signoff-bank-4
+     - route-g
+     - top
+     - full sign-off run, recorded: 23 passed, failed ir, slack, drc, equiv, rtl
+     - +12.2
+     - 0
+     - -1.9 (FF, shift)
+     - 
+     - 2 (deck, 141 windows)
+     - 38,835 (synthesis)
+     - 7,998.5

@@ -1,4 +1,19 @@
 name,figure,value
+mimo_bank,bench_capacity_mbaud,4500
+mimo_bank,bench_sustained_mbaud,4000
+mimo_bank,cell_area_um2,7998.49
+mimo_bank,core_area_um2,67219.6
+mimo_bank,die_area_um2,67417.9
+mimo_bank,excepted_endpoints,11093
+mimo_bank,exceptions,13
+mimo_bank,hold_slack_ns,-0.001856
+mimo_bank,max_delays_ns,0.8888
+mimo_bank,period_ns,0.8888
+mimo_bank,power_mw,207.195
+mimo_bank,setup_slack_ns,0.012181
+mimo_bank,synth_cells,38835
+mimo_bank,timed_endpoints,39161
+mimo_bank,wire_length_um,618515
 mimo_lane,bench_capacity_mbaud,4500
 mimo_lane,bench_sustained_mbaud,4000
 mimo_lane,cell_area_um2,2805.08

@@ -70,9 +70,9 @@ input_ns = [0.0, 1.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement by the flow's own script; each lane's scan inputs are rewired from the top's scan ports to the end of a run of spine flops"
+reason = "scan flops are swapped in and stitched after placement by the flow's own script"
 
 [[allow]]
 what = "unread_input"
