@@ -13,7 +13,7 @@ section), so the tap store has eight macros and the bank eleven SRAMs where the 
 **The design is not signed off.** The lane passes a whole `signoff run` (SIGNOFF PASS, run signoff-lane-4 on
 route-f). The top (run route-g, commit 23cf317) passes 23 checks of its whole sign-off run signoff-bank-4 and misses
 these: static IR drop (21.0% against its 2.0% share, first measured in this run), hold in scan shift at FF on one
-scan input (-1.9 ps), two DRC markers on double-width M6, and equivalence (and RTL comparison) on the 32 lane scan
+scan input (-1.9 ps), two DRC markers of rule M6.W.3, and equivalence (and RTL comparison) on the 32 lane scan
 inputs that the scan stitching rewires. Each stands in `signoff/pending` with its figure, cause and the next step.
 The table gives each target of the specification with its measured figure and the run that gave it (runs are
 described in `runs/runs.rst`). The top's rows in `runs/signoff.csv` come from signoff-bank-4, which failed.
@@ -39,7 +39,7 @@ described in `runs/runs.rst`). The top's rows in `runs/signoff.csv` come from si
 | Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, every sign-off run |
 | Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, every sign-off run |
 | Lane DRC and LVS (sign-off decks) | clean | pass | signoff-lane-4 |
-| Top DRC and LVS (sign-off decks) | clean | LVS passes; DRC 2 markers of M6.W.3 on the trunk's double-width M6 (141 of 703 windows), a miss | signoff-bank-4 |
+| Top DRC and LVS (sign-off decks) | clean | LVS passes; DRC 2 markers of M6.W.3, likely on the trunk's double-width M6 (141 of 703 windows), a miss | signoff-bank-4 |
 
 Timing figures of the top rest on the SRAMs' typical-only view with a 10% derate, so they are estimates.
 
