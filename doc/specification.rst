@@ -828,8 +828,8 @@ register follows the lane's ``scan_out`` pin. Chains 32 to 35 stay in the spine.
 
 Test time follows the longest chain, so the spine's registers are shared out until every chain holds about the
 mean: a lane chain takes the mean less the lane's own chain, and a spine chain takes the mean. The longest chain
-may be at most 15% over the mean. The table gives the lengths in the placed top, with the lane's chains of 275
-and 276 registers.
+may be at most 15% over the mean. The table gives the lengths in the placed top of run route-g, with the lane's
+chains of 275 and 276 registers.
 
 .. list-table::
    :header-rows: 1
@@ -839,9 +839,9 @@ and 276 registers.
      - Lane registers
      - Length
    * - 0 to 31
-     - 257 to 289
+     - 254 to 289
      - 275 or 276
-     - 532 to 564
+     - 529 to 564
    * - 32
      - 540 (462 on ``ch_clk``)
      - none
@@ -864,7 +864,7 @@ two lockup latches.
 
 A link between two clock groups (the registers under one clock gate) costs a hold buffer, so each segment is
 cut at a group's edge where one lies within 4% of a share of its planned end. Every lane chain has one such
-link into the lane, and the placed top has 53 more inside the spine.
+link into the lane, and the placed top of route-g has 51 more inside the spine.
 
 The flow has no scan insertion step that we can use, because the kit's flop that synthesis maps to has no scan
 twin among the cells that the flow allows (the kit's scan flops are excluded). Our own script therefore swaps a

@@ -27,7 +27,7 @@ change of tree, so every chain starts and ends on an ``eq_clk`` register. From t
      - 564 flops
    * - changes of clock group along the chains
      - 59
-     - 85 (32 of them into the lanes)
+     - 83 (32 of them into the lanes)
    * - scan shift simulation through all 40 chains (Icarus)
      - about 64 minutes
      - about 7 minutes, SCAN SHIFT PASS
@@ -63,7 +63,7 @@ in each arm of the H instead of three.
      - 49,351
      - 50,368
 
-The spread of the groups' means did not bring the hold buffers down. The balanced chains have 26 more changes of
+The spread of the groups' means did not bring the hold buffers down. The balanced chains have 24 more changes of
 clock group, and each of the 32 links from the spine into a lane crosses from a spine group to a lane's tree.
 
 Power grid
