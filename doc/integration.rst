@@ -30,12 +30,14 @@ The chip supplies the block only through its M7 landing pads. Each pad is a mini
 whole height of the block and drops through V6 into every M6 strap of its net that it crosses, in the spine, the
 channels and the lanes. These straps are what join the lanes' grids to the spine's inside the block.
 
-VDD pads repeat every 20.736 um across and every 17.28 um up from (5.264, 1.08) um. VSS pads sit 10.368 um across
-and 10.8 um up from them, so the first is at (15.632, 11.88) um. A pad is left out where its net has no M6 strap
-below it, so some rows and columns of the array have gaps. The pads are placed for M8 straps of the
-chip that run east to west over the pad rows, VDD at y = 1.08 + 17.28k um and VSS at y = 11.88 + 17.28k um in the
-block's coordinates, each joined to the pads below it by V7. If the chip's M8 straps use another pitch, the pad
-rows are set to it in ``flow/mimo_bank/pdn.tcl``.
+VDD straps stand every 2.304 um across from x = 1.232 um, and VSS straps every 2.304 um from x = 2.384 um. Over
+the two macro rows (the staging store and the tap store, 2 um on either side of their macros) there is one strap
+of each net every 0.768 um. The pads sit on every strap in rows for M8 straps of the chip that run east to west,
+VDD at y = 1.08 + 8.64k um and VSS at y = 3.24 + 8.64k um in the block's coordinates, each joined to the pads
+below it by V7. A pad is left out where its net has no M6 strap below it, so some rows have gaps. The block has
+9,859 pads in run route-h. The top's static drop of 2.0% at most rests on M8 straps at this pitch. If the chip's
+M8 straps use another pitch, the pad rows are set to it in ``flow/mimo_bank/pdn.tcl`` and the drop is analysed
+again.
 
 The LEF also shows small VDD and VSS shapes on M1, M2 and M6 where the spine's rails and straps end at the west
 and east edges. They lie under the block's obstructions and are not meant for connection.
@@ -302,8 +304,8 @@ timed, and neither SDC times a capture cycle under ``scan_clk`` with ``scan_en``
 
 Every register but the reset synchronizers is on a chain. The kit's scan flop has only an inverted output, which
 feeds the next flop's scan input, so a chain inverts at every flop. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. For ``n`` below 32 it starts with a segment of spine flops and continues into chain ``n % 4`` of
-lane ``n / 4``, whose scan output drives ``scan_out[n]``. Chains 32 to 35 stay in the spine, and chain 32 also holds
+``scan_out[n]``. For ``n`` below 32, ``scan_in[n]`` drives the scan input of chain ``n % 4`` of lane ``n / 4``
+directly, and the lane's scan output continues into a segment of spine flops that ends at ``scan_out[n]``. Chains 32 to 35 stay in the spine, and chain 32 also holds
 every ``ch_clk`` register, between two runs of ``eq_clk`` registers, so that every chain starts and ends on an
 ``eq_clk`` register. A lockup latch (``DLLx1``, open while its clock is low) joins the two trees at each change in
 chain 32. The chain lengths follow the last scan stitching and change from run to run.
@@ -313,7 +315,7 @@ chain 32. The chain lengths follow the last scan stitching and change from run t
 
    * - Chains
      - Flops per chain
-   * - 0 to 31, spine segment and lane chain
+   * - 0 to 31, lane chain and spine segment
      - 529 to 564 (254 to 289 spine flops and 275 or 276 lane flops)
    * - 32, spine with the ``ch_clk`` registers
      - 540 and two lockup latches

@@ -754,11 +754,18 @@ Power grid and IR drop
 ----------------------
 
 Each lane has M1 and M2 rails along its rows and M5 and M6 straps. Its supply pins are its M6 straps. The top
-has the same rails and straps in the spine and the channels, and the macros' M4 supply pins connect to the
-M5 straps. Above that, the bank's supply pins are short minimum-width M7 landing pads on free tracks, in a
-regular array over the M6 straps. Each pad lies where one of the chip's M8 straps will cross and drops through
-V6 into an M6 strap of its own net, in the spine or in a lane. The pad pitch is given in the integration notes.
-The drop analysis feeds the grid at these pads only.
+has the same rails and straps in the spine and the channels. Each macro has M5 strap pairs of its own every
+0.72 um, 1.4 um or more from its pin edge, which meet its M4 supply pins and drop into the spine's M6 straps.
+Above that, minimum-width M7 straps on free tracks run over the whole height of the block, a VDD and a VSS
+strap every 2.304 um and one of each every 0.768 um over the macro rows. Each drops through V6 into every M6
+strap of its net that it crosses, in the spine, the channels and the lanes. The bank's supply pins are short
+landing pads on these straps, where the chip's M8 straps will cross. The pad rows are given in the
+integration notes, and the drop analysis feeds the grid at the pads only.
+
+M7 is the weak layer here. A minimum-width M7 wire has about 12.5 ohm/um, so the pads must be close together
+and the straps many. With pads every 20.736 um across and rows every 17.28 um per net (run route-g), the top's
+drop was 21.0%, most of it in a channel without a strap and at the tap store. The macros draw about 12 mA each,
+and with only the spine's M5 straps (one pair every 5.4 um) a single pair crossed a tap-store macro.
 
 The static drop limit of 3% is shared between the two levels, because their drops add. A lane cell sees the
 top's drop at the lane's M6 pins plus the lane's own drop from there.
@@ -779,8 +786,8 @@ top's drop at the lane's M6 pins plus the lane's own drop from there.
      - 3.0%
      - 18.9 mV
 
-Drop is analysed at SS with the standard-cell power of the workload and the following budget for the macros,
-which sit in the spine and so load only the top's grid.
+Drop is analysed at SS with the power of the workload. The sign-off command adds the following budget to each
+macro's own power from its Liberty view, and the macros sit in the spine, so they load only the top's grid.
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +809,8 @@ which sit in the spine and so load only the top's grid.
      -
      - 15.0 mW
 
-The macros draw 15.0 / 0.63 = about 23.8 mA in all.
+With their Liberty power at the workload's activity, a tap-store macro came to 7.4 mW and a staging macro to
+7.7 mW in signoff-bank-4, so the eleven macros draw about 130 mA in all at 0.63 V.
 
 Idle power
 ----------
@@ -822,9 +830,10 @@ Test
 ----
 
 Every register but the reset synchronizers is scanned, in 36 chains. Chain ``n`` runs from ``scan_in[n]`` on
-the west edge to ``scan_out[n]`` on the east edge. Below 32, chain ``4*l + c`` first passes a segment of spine
-registers and then enters chain ``c`` of lane ``l`` through the lane's pins on the spine-facing edge. No spine
-register follows the lane's ``scan_out`` pin. Chains 32 to 35 stay in the spine.
+the west edge to ``scan_out[n]`` on the east edge. Below 32, ``scan_in[n]`` drives the scan input of chain ``c``
+of lane ``l`` directly (``n = 4*l + c``), as in the RTL, and the lane's ``scan_out`` pin continues into a segment
+of spine registers that ends at ``scan_out[n]``. No spine register stands ahead of a lane. Chains 32 to 35 stay
+in the spine.
 
 Test time follows the longest chain, so the spine's registers are shared out until every chain holds about the
 mean: a lane chain takes the mean less the lane's own chain, and a spine chain takes the mean. The longest chain
@@ -864,12 +873,12 @@ two lockup latches.
 
 A link between two clock groups (the registers under one clock gate) costs a hold buffer, so each segment is
 cut at a group's edge where one lies within 4% of a share of its planned end. Every lane chain has one such
-link into the lane, and the placed top of route-g has 51 more inside the spine.
+link out of the lane, and the placed top of route-g has 51 more inside the spine.
 
 The flow has no scan insertion step that we can use, because the kit's flop that synthesis maps to has no scan
 twin among the cells that the flow allows (the kit's scan flops are excluded). Our own script therefore swaps a
 scan flop in for every register after placement and stitches the chains by location. No chain ends on a
-synchronizer's first stage, and neither does a run of registers ahead of a lockup latch or a lane, so a value
+synchronizer's first stage, and neither does a run of registers ahead of a lockup latch or a port, so a value
 that such a stage captures from the other domain passes at least one more flop first.
 
 A scan shift simulation on the scan-inserted netlists of both levels shifts a pattern through every chain and

@@ -1,4 +1,4 @@
-# Bank chains: spine segments ahead of the lane chains, lockup latches between clock trees
+# Bank chains: lane chains followed by spine segments, lockup latches between clock trees
 set block [ord::get_db_block]
 set domains [dict create eq_clk [scan_flops_of eq_clk] ch_clk [scan_flops_of ch_clk]]
 set stages [first_stages $domains]
@@ -42,9 +42,9 @@ for {set index 0} {$index < 32} {incr index} {
 
 # Shares
 # Test time follows the longest chain, so every chain gets an equal share of
-# spine and lane flops. Chain i below 32 runs from scan_in[i] through a
-# segment of spine flops into chain i % 4 of lane i / 4, whose scan_out pin
-# drives scan_out[i]. Chains 32 to 35 stay in the spine. The lane stitches
+# spine and lane flops. Chain i below 32 runs from scan_in[i] into chain
+# i % 4 of lane i / 4, whose scan_out pin drives a segment of spine flops
+# that ends at scan_out[i]. Chains 32 to 35 stay in the spine. The lane stitches
 # its own chains, of 275 flops in the current lane. Should they differ by a
 # few flops, chains 0 to 31 differ by as many.
 set lane_chain_flops 275
@@ -132,7 +132,7 @@ foreach index $order {
 # Chain 32 also takes every ch_clk flop, between two runs of eq_clk flops,
 # so that the flops at its ports are on the eq_clk tree like those of every
 # other chain. The ch_clk tree is about 300 ps earlier, which broke the port
-# skew limit in shift. Every run that ends before a port, a lane or a
+# skew limit in shift. Every run that ends before a port or a
 # lockup latch is kept clear of synchronizer first stages.
 set chains {}
 foreach index [lsort -integer [dict keys $parts]] {
@@ -148,7 +148,7 @@ foreach index [lsort -integer [dict keys $parts]] {
 }
 
 # Summary
-# A lane chain counts one more group change, into the lane's own branch.
+# A lane chain counts one more group change, out of the lane's own branch.
 set lengths {}
 dict for {index flops} $chains {
   set group_changes [expr {$index < 32}]
@@ -182,9 +182,11 @@ if {$longest > 1.15 * $mean} {
 
 # Stitching
 # global_place.tcl stitches every chain of the dict with stitch_chain, which
-# runs a chain from port to port. The bank's own version ends chains 0 to 31
-# at their lane's scan_in pin and puts a lockup latch wherever a chain
-# changes tree. The shared version still stitches chains 32 to 35.
+# runs a chain from port to port. The bank's own version leaves each lane's
+# scan_in pin on its port, as the RTL has it, and runs chains 0 to 31 from
+# the lane's scan_out pin through the spine segment to scan_out. It puts a
+# lockup latch wherever a chain changes tree. The shared version still
+# stitches chains 32 to 35.
 rename stitch_chain stitch_port_chain
 
 proc stitch_chain {index flops} {
@@ -192,11 +194,14 @@ proc stitch_chain {index flops} {
   if {![dict exists $::lane_pins $index]} {
     stitch_port_chain $index $flops
   } else {
-    set lane_pin [dict get $::lane_pins $index]
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set lane_pin [lane_output_of [$port getNet]]
     set old [$lane_pin getNet]
+    $port disconnect
     $lane_pin disconnect
-    remove_dead_buffers $old
+    remove_undriven $old
+    set net [odb::dbNet_create $block "scan_chain${index}_lane"]
+    $lane_pin connect $net
     set position 0
     foreach flop $flops {
       [$flop findITerm SI] connect $net
@@ -208,9 +213,9 @@ proc stitch_chain {index flops} {
       }
       incr position
     }
-    $lane_pin connect $net
-    puts [format "Scan chain %d: %d flops into %s %s" $index [llength $flops] \
-      [[$lane_pin getInst] getName] [[$lane_pin getMTerm] getName]]
+    $port connect $net
+    puts [format "Scan chain %d: %s %s into %d flops" $index \
+      [[$lane_pin getInst] getName] [[$lane_pin getMTerm] getName] [llength $flops]]
   }
 
   set latches 0
@@ -228,23 +233,49 @@ proc stitch_chain {index flops} {
   }
 }
 
-# Buffers that drove only a lane's scan_in pin, back to the port
-proc remove_dead_buffers {net} {
-  while {![llength [$net getBTerms]]} {
+# The lane scan_out pin that drives a port's net, through buffers
+proc lane_output_of {net} {
+  set name [$net getName]
+  while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
-      set driver [$iterm getInst]
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "mimo_lane"} {
+      return $driver
     }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
+    if {![regexp {^(BUF|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no lane drives $name"
+}
+
+# Buffers left without a driver once the lane's scan_out pin is taken off
+# its net, up to the port
+proc remove_undriven {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        error "[$net getName] still reaches [$inst getName]"
+      }
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      error "[$net getName] still reaches a port"
+    }
     odb::dbNet_destroy $net
-    set net $input
   }
 }
 

@@ -529,16 +529,18 @@ foreach group $groups {
 global_connect
 
 # The trunk keeps its cells and wires through every repair, and routes
-# under a rule of double width and spacing. Its M5 drops keep the single
-# width, since double-width drops broke M5's rule of rectangles only at
-# every via (45 markers in run route-d).
+# on M6 at three times the width and twice the spacing. The deck forbids
+# an M6 wire whose height is an even multiple of the minimum, which a
+# short double-width piece of route-g broke at both ends (M6.W.3). Its M5
+# drops keep the single width, since double-width drops broke M5's rule of
+# rectangles only at every via (45 markers in run route-d).
 set trunk_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]] || [$inst getName] in [concat $arm_delays]} {
     lappend trunk_cells $inst
   }
 }
-create_ndr -name clock_trunk -width {M6 *2} -spacing {M5:M6 *2}
+create_ndr -name clock_trunk -width {M6 *3} -spacing {M5:M6 *2}
 foreach inst [concat [list $eq_mux] $trunk_cells] {
   $inst setDoNotTouch 1
   set net [[$inst findITerm Y] getNet]

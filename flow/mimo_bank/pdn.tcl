@@ -28,35 +28,60 @@ add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
 
-# Staging and tap-store macros: their M4 supply pins meet the M5 straps
-define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_32x46} \
-  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Staging and tap-store macros
+# Each macro draws about 12 mA at SS, through the M4 supply pins along its
+# rows. With only the spine's M5 straps, 5.4 um apart, one pair crossed a
+# tap-store macro and the drop there was 35 mV. So each macro gets M5 pairs
+# of its own every 0.72 um, kept 1.4 um or more from its pin edge, and they
+# drop into the spine's M6 straps.
+set macro_strap_pitch 0.72
+foreach {cell count} {fakeregfile_32x46 5 fakeregfile_64x64 8} {
+  set width [ord::dbu_to_microns [[[ord::get_db] findMaster $cell] getWidth]]
+  set offset [expr {($width - ($count - 1) * $macro_strap_pitch - 0.312) / 2}]
+  define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $cell -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch \
+    -offset $offset -number_of_straps $count
+  add_pdn_connect -grid $cell -layers {M4 M5}
+  add_pdn_connect -grid $cell -layers {M5 M6}
+}
 
 pdngen
 
 # M7 straps and landing pads
-# Each lane's grid meets the spine's only through M7: a minimum-width M7
-# strap on a free track runs over the whole die height at every pad column,
-# and drops through V6 into every M6 strap of its net that it crosses, in
-# the spine, the channels and the lanes. Without the straps the lanes and
-# the spine were separate pieces that only the chip's M8 would join, and
-# the grid could not be analysed as one net. The block's supply pins are
-# landing pads on these straps where the chip's M8 straps will cross: VDD
-# pads repeat every 20.736 um across and 17.28 um up from (5.264, 1.08),
-# VSS pads sit 10.368 um across and 10.8 um up from them. Three V6 cuts
-# 0.078 um apart join the strap to each M6 strap.
+# Each lane's grid meets the spine's only through M7. M7 takes only
+# minimum-width wires on the free tracks, whose resistance is 12.5 ohm/um,
+# so the straps must be many and the pads close together. A strap of each
+# net runs over the whole die height every 2.304 um, VDD from x = 1.232 um
+# and VSS 1.152 um east of it, and over the macro rows every 0.768 um. Each
+# drops through V6 into every M6 strap of its net that it crosses, in the
+# spine, the channels and the lanes. The block's supply pins are landing
+# pads on these straps where the chip's M8 straps will cross: VDD rows
+# every 8.64 um from y = 1.08 um, VSS rows every 8.64 um from y = 3.24 um.
+# With pads every 20.736 um across and rows every 17.28 um, the drop was
+# 21.0% (route-g). Three V6 cuts 0.078 um apart join a strap to each M6
+# strap.
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
 set via [$tech findVia VIA67]
-set pad_pitch_x 20.736
-set pad_pitch_y 17.28
+set column_pitch 2.304
+set macro_column_pitch 0.768
+set row_pitch 8.64
 set pad_length 0.864
 set strap_width 0.032
 set cut_pitch 0.078
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
+
+# M7 tracks start at 0.016 um with a pitch of 0.064 um, and every third
+# one from the first is reserved for the chip.
+proc free_track {x} {
+  set track [expr {round(($x - 0.016) / 0.064)}]
+  if {$track % 3 == 0} {
+    incr track
+  }
+  return [expr {0.016 + 0.064 * $track}]
+}
 
 # M6 straps of each net: the spine's own and the lanes' supply pins
 proc m6_rects {net_name} {
@@ -103,11 +128,36 @@ proc covered {rects x y} {
   return 0
 }
 
+# Macro rows, as x ranges 2 um wider than their macros
+set spans {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend spans [list [expr {[ord::dbu_to_microns [$box xMin]] - 2}] [expr {[ord::dbu_to_microns [$box xMax]] + 2}]]
+}
+
+# Strap positions of each net, on free tracks
+proc strap_columns {first} {
+  global column_pitch macro_column_pitch spans die_width
+  set columns {}
+  for {set x $first} {$x < $die_width - 0.5} {set x [expr {$x + $column_pitch}]} {
+    lappend columns [free_track $x]
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    set start [expr {$first + $macro_column_pitch * ceil(($x0 - $first) / $macro_column_pitch)}]
+    for {set x $start} {$x < $x1} {set x [expr {$x + $macro_column_pitch}]} {
+      lappend columns [free_track $x]
+    }
+  }
+  return [lsort -real -unique $columns]
+}
+
 set pads 0
 set strap_vias 0
 foreach {net_name sig_type first_x first_y} [list \
-    VDD POWER 5.264 $vdd_strap_offset \
-    VSS GROUND [expr {5.264 + $pad_pitch_x / 2}] [expr {$vdd_strap_offset + $strap_half + 8.64}]] {
+    VDD POWER 1.232 $vdd_strap_offset \
+    VSS GROUND 2.384 [expr {$vdd_strap_offset + $strap_half}]] {
   set net [$block findNet $net_name]
   set rects [m6_rects $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -117,7 +167,7 @@ foreach {net_name sig_type first_x first_y} [list \
   }
   $bterm setIoType INOUT
   $bterm setSigType $sig_type
-  for {set x $first_x} {$x < $die_width} {set x [expr {$x + $pad_pitch_x}]} {
+  foreach x [strap_columns $first_x] {
     set cx [ord::microns_to_dbu $x]
     set x0 [ord::microns_to_dbu [expr {$x - $strap_width / 2}]]
     set x1 [ord::microns_to_dbu [expr {$x + $strap_width / 2}]]
@@ -144,7 +194,7 @@ foreach {net_name sig_type first_x first_y} [list \
     odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 STRIPE
 
     # landing pads
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $pad_pitch_y}]} {
+    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $row_pitch}]} {
       set cy [ord::microns_to_dbu $y]
       if {![covered $rects $cx $cy]} continue
       set bpin [odb::dbBPin_create $bterm]
