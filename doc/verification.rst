@@ -46,6 +46,12 @@ Each run is ``+test=NAME``. All runs but ``scan`` use ``eq_clk`` at 888.8 ps. Th
 only when every expected entry flagged as required was seen, nothing unexpected came out, and the watchdog
 did not fire.
 
+The bench also checks that the SRAMs are not enabled while the bank is idle. While its own stimulus leaves every
+subcarrier inactive, no macro may be enabled for a read or a write, from 12 cycles after ``eq_rst_n`` is
+released and 160 cycles (ten wheels) after the last transfer that could lead to a visit. The macro models in
+``sim/`` count their enables in a package that the bench reads, so the check works on the netlists as well. It
+covers all of ``idle`` and, in every other run, the cycles before the first activation.
+
 .. list-table::
    :header-rows: 1
 
@@ -159,7 +165,7 @@ takes no ``--only``, so the lane's figures without the lane bench come from its 
      - 19 of 20
    * - ``mimo_bank``
      - bank
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
 
 The bars are 26 of 30 and 14 of 20. With the bank bench alone, coverage is 100% of lines and branches at the
@@ -168,15 +174,13 @@ counter's saturation at 65535, which needs that many visits of one subcarrier. T
 lane bench catches change the lane's output registers while they hold (bit 10 of ``symbol_out`` stuck at 1, and
 ``output_load`` stuck at 1), and the spine never samples them then.
 
-These survivors of the bank's draw are left, because no test at the bank's ports can see them:
+This survivor of the bank's draw is left, because no test at the bank's ports can see it:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why the ports cannot see it
-   * - tap store ``read_enable`` stuck at 1
-     - The macros are read in every cycle, and no output uses the extra reads. It costs macro power only.
    * - ``lane_busy`` stuck at 1 in the regional gates
      - The lane clocks never stop. The lanes load their output registers only with a visit's results, and the
        spine captures them on the same schedule. It costs clock power while the bank is idle.
@@ -185,11 +189,11 @@ A third mutant of this draw, ``gate_enable[2]`` stuck at 1, survived in an earli
 proved equivalent in the last. The proof of such an enable takes about as long as the check allows, so it can
 come back as a survivor.
 
-The specification says that the tap-store macros are not enabled and the regional gates stay shut while no
-subcarrier is active. The bench can't assert this. It sees only the bank's ports, and a probe inside ``dut``
-would not find these nets in the netlists of the gate-level runs. Neither signal reaches a port. A gate left
-open adds clock power to the idle power figure of the routed netlists. The macros' extra reads add only macro
-power, which that figure leaves out, so nothing we run sees them.
+The specification says that the SRAMs are not enabled and the regional gates stay shut while no subcarrier is
+active. The bench checks the SRAMs through the macro models, which caught the tap store's ``read_enable`` stuck
+at 1 in the run ``idle``. The gated lane clocks have no such model, and the sign-off rules do not let the bench
+reach inside ``dut``, by a path or by a bind. A gate left open adds clock power to the idle power figure of the
+routed netlists.
 
 Earlier draws also left the carry of one tap updater's sum (bit 20), row 13's active flag stuck at 0 and the
 scheduler's staging ``read_address`` loaded in every cycle. The step sweep of ``deactivate`` and the row sweep of

@@ -1,4 +1,13 @@
 // Behavioural model of the fakeregfile_32x46 macro, two clocks and an overwriting masked write
+
+// The enables are counted for the testbench's idle check. Yosys defines SYNTHESIS and reads the model as a
+// black box, and its Verilog reader can't parse the package.
+`ifndef SYNTHESIS
+package fakeregfile_32x46_activity;
+  int enables = 0;
+endpackage
+`endif
+
 module fakeregfile_32x46 (
   output reg  [45:0] rdata_out,
   input  wire [4:0]  raddr_in,
@@ -23,6 +32,19 @@ module fakeregfile_32x46 (
       for (row = 0; row < 32; row = row + 1)
         memory[row] <= {46{1'bx}};
   end
+
+  // enable count
+`ifndef SYNTHESIS
+  import fakeregfile_32x46_activity::*;
+
+  always @(posedge wclk)
+    if (wen_in !== 1'b0)
+      enables++;
+
+  always @(posedge rclk)
+    if (ren_in !== 1'b0)
+      enables++;
+`endif
 
   // read port
   always @(posedge rclk) begin

@@ -28,6 +28,14 @@ module mimo_bank_tb;
   localparam int EQ_WINDOW_FIRST = 11;
   localparam int EQ_WINDOW_LAST = 14;
 
+  // idle check
+  // The check waits out the release of the eq_clk reset: two cycles in its synchronizer, the 8 cycles in which
+  // the lanes are still held in reset, and two more. The drain allows one wheel for the ring's crossing, one
+  // slot a wheel for each of the 8 ring entries, and one wheel for the update loop of the last visit.
+  localparam int RELEASE_CYCLES = 2 + 8 + 2;
+  localparam int RING_ENTRIES = 8;
+  localparam int IDLE_DRAIN_CYCLES = (RING_ENTRIES + 2) * WHEEL_CYCLES;
+
   typedef enum int {
     NO_RESET,
     EQ_HELD,
@@ -122,6 +130,10 @@ module mimo_bank_tb;
   int last_output_cycle = 0;
   int first_block_edge = -1;
   int last_block_edge = -1;
+  int eq_released_edges = 0;
+  bit busy_seen = 0;
+  int busy_cycle = 0;
+  int idle_cycles = 0;
 
   // interface rule state
   bit previous_valid = 0;
@@ -192,10 +204,13 @@ module mimo_bank_tb;
 
   // eq reset age, for the outputs that a reset must cut off
   always @(posedge eq_domain_clk)
-    if (!eq_rst_n)
+    if (!eq_rst_n) begin
       eq_reset_edges <= eq_reset_edges + 1;
-    else
+      eq_released_edges <= 0;
+    end else begin
       eq_reset_edges <= 0;
+      eq_released_edges <= eq_released_edges + 1;
+    end
 
   // run table
   task automatic configure_run();
@@ -361,6 +376,12 @@ module mimo_bank_tb;
         drive(cycle == gap, tag, data);
       end
       sent = 1;
+    end
+
+    // stimulus that can lead to a visit, for the idle check
+    if (tag[7] ? data[0] : mask_sent[tag[2:0]]) begin
+      busy_seen = 1;
+      busy_cycle = eq_cycle;
     end
 
     // bench's view of the mask, for the visit number rule
@@ -603,6 +624,33 @@ module mimo_bank_tb;
     end
   end
 
+  // idle macros
+  // With every subcarrier inactive in the bench's own stimulus and the pipeline drained, no macro may be
+  // enabled. The macro models count their enables, because a path to the enable pins would exist in the RTL
+  // only.
+  function automatic bit idle_expected();
+    if (!eq_rst_n || eq_released_edges < RELEASE_CYCLES)
+      return 0;
+    foreach (mask_sent[s])
+      if (mask_sent[s])
+        return 0;
+    return !busy_seen || eq_cycle - busy_cycle >= IDLE_DRAIN_CYCLES;
+  endfunction
+
+  int macro_enables_seen = 0;
+
+  always @(negedge eq_domain_clk) begin
+    int enables;
+    enables = fakeregfile_32x46_activity::enables + fakeregfile_64x64_activity::enables;
+    if (judging && idle_expected()) begin
+      idle_cycles++;
+      if (enables != macro_enables_seen)
+        fail($sformatf("macros enabled (%0d enables) while every subcarrier is inactive",
+                       enables - macro_enables_seen));
+    end
+    macro_enables_seen = enables;
+  end
+
   // output between visits
   // Every edge that sees eq_rst_n low clears cr_tag, so a visit cut off by the reset changes it without
   // cr_valid. From then until the first visit after the release cr_tag must stay 0 and cr_data is undefined.
@@ -665,7 +713,8 @@ module mimo_bank_tb;
         fail($sformatf("%s %0.1f is below %0d", figure_name, rate, figure_minimum));
     end
 
-    $display("run %s: %0d outputs, %0d matched, %0d errors", test_name, outputs_seen, outputs_matched, errors);
+    $display("run %s: %0d outputs, %0d matched, %0d idle cycles checked, %0d errors", test_name, outputs_seen,
+             outputs_matched, idle_cycles, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
