@@ -64,9 +64,12 @@ result and names the test or run that covers each finding. A run that does not e
      - With one M7 track in three reserved, only single minimum-width wires fit on M7, so a double-width trunk
        and wide M7 straps can't be drawn.
      - high
-     - The trunk runs on M6 with M5 drops. The supply pins are M7 landing pads feeding the M6 straps.
-     - routing with the reserved tracks blocked (route-e, no router or DRC marker, sign-off routing check passed);
-       the IR analysis fed at the pads waits for the top's grid fault in ``signoff/pending``
+     - The trunk runs on M6 with M5 drops. The supply pins are M7 landing pads feeding the M6 straps. With
+       minimum-width M7 at 12.5 ohm/um, pads every 20.736 um across and rows every 17.28 um left the top's drop at
+       21.0% (route-g), so the M7 straps stand every 2.304 um (0.768 um over the macro rows), the pad rows every
+       8.64 um, and each macro has M5 straps of its own.
+     - routing with the reserved tracks blocked (route-h, no router marker, sign-off routing check passed); the IR
+       analysis fed at the pads (signoff-bank-5 on route-h, 1.44% on VDD and 1.46% on VSS)
    * - R9
      - About 950 signals cross the spine just west of its midpoint, where the tap-store row blocks M4.
      - medium

@@ -3,9 +3,12 @@
 // The enables are counted for the testbench's idle check. Yosys defines SYNTHESIS and reads the model as a
 // black box, and its Verilog reader can't parse the package.
 `ifndef SYNTHESIS
+// The counter stays out of waveform and activity traces, whose readers take no package scope.
+/* verilator tracing_off */
 package fakeregfile_64x64_activity;
   int enables = 0;
 endpackage
+/* verilator tracing_on */
 `endif
 
 module fakeregfile_64x64 (
