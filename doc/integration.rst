@@ -91,8 +91,9 @@ east along the spine on M6 and splits as a balanced H into four column taps. Eac
 clock gates of the north and the south lane of its column. The spine's registers and the SRAMs hang from a
 separate branch that leaves the trunk at the midpoint. The insertion from the pin must stay within 600 ps at SS
 to any flop or SRAM, which matches the neighbours' budgets. The chip sees only the insertion, but the gate window
-in the table is what lets the eight lanes time alike against the spine. The figures are those of run route-g,
-on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full).
+in the table is what lets the eight lanes time alike against the spine. The figures are those of run route-h,
+on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full), and the
+mean arrivals at the port registers are sign-off's figures of run signoff-bank-5 on route-h.
 
 .. list-table::
    :header-rows: 1
@@ -103,24 +104,24 @@ on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`
      - FF
    * - ``eq_clk`` insertion, earliest to latest flop or SRAM
      - 600 ps at SS
-     - 512.2 to 594.9 ps
-     - 314.2 to 395.3 ps
+     - 517.3 to 592.5 ps
+     - 320.4 to 391.7 ps
    * - ``eq_clk`` skew across the block, and within a lane
      - 100 ps, 80 ps
-     - 82.7 ps, 10.4 ps
-     - 81.1 ps, 7.6 ps
+     - 75.1 ps, 10.4 ps
+     - 71.3 ps, 7.6 ps
    * - trunk arrivals at the eight regional gates, window
      - 20 ps
-     - 7.9 ps (339.2 to 347.1 ps)
-     - 6.3 ps (216.2 to 222.5 ps)
-   * - mean ``eq_clk`` arrival at the ``cr_`` output registers
+     - 3.9 ps (346.4 to 350.2 ps)
+     - 2.8 ps (222.4 to 225.2 ps)
+   * - mean ``eq_clk`` arrival at the port registers (the ``cr_`` outputs and the scan ports)
      -
-     - to be filled from the release run
-     - to be filled from the release run
+     - 519.4 ps
+     - 331.9 ps
    * - mean ``ch_clk`` arrival at the ingress registers
      -
-     - to be filled from the release run
-     - to be filled from the release run
+     - 164.4 ps
+     - 92.6 ps
 
 ``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It has its own
 small tree from its root clock mux and never reaches a lane. Every crossing between the two clocks passes a

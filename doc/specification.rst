@@ -837,7 +837,7 @@ in the spine.
 
 Test time follows the longest chain, so the spine's registers are shared out until every chain holds about the
 mean: a lane chain takes the mean less the lane's own chain, and a spine chain takes the mean. The longest chain
-may be at most 15% over the mean. The table gives the lengths in the placed top of run route-g, with the lane's
+may be at most 15% over the mean. The table gives the lengths in the placed top of run route-h, with the lane's
 chains of 275 and 276 registers.
 
 .. list-table::
@@ -873,7 +873,7 @@ two lockup latches.
 
 A link between two clock groups (the registers under one clock gate) costs a hold buffer, so each segment is
 cut at a group's edge where one lies within 4% of a share of its planned end. Every lane chain has one such
-link out of the lane, and the placed top of route-g has 51 more inside the spine.
+link out of the lane, and the placed top of route-h has 51 more inside the spine.
 
 The flow has no scan insertion step that we can use, because the kit's flop that synthesis maps to has no scan
 twin among the cells that the flow allows (the kit's scan flops are excluded). Our own script therefore swaps a

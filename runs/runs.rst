@@ -262,3 +262,25 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 2 (deck, 141 windows)
      - 38,835 (synthesis)
      - 7,998.5
+   * - route-h
+     - lane of route-f, commit 4c644ad
+     - top
+     - GDS, after the ECO
+     - +22.5
+     - 0
+     - +24.8 (SS), +8.0 (FF, ``scan_en`` free)
+     - 0
+     - 0
+     - 50,249
+     - 7,984.4 (global route)
+   * - signoff-bank-5
+     - route-h (development build), commit 4c644ad
+     - top
+     - full sign-off run: every check passed; it failed only on the five pending rows that nothing failed under
+     - +22.5 (flat timing +18.1)
+     - 0
+     - +6.2 (FF, functional), +8.0 (FF, shift)
+     - 
+     - 0 (deck, 141 windows)
+     - 38,835 (synthesis)
+     - 7,984.4
