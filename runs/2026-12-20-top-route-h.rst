@@ -124,3 +124,43 @@ M7 carries 1.3% of its capacity.
 
 Clock report (``make clock-report`` on route-h, ``doc/clock_report.rst``): insertion 592.5 ps at SS and 391.7 ps
 at FF, skew across the block 75.1 ps at SS (82.7 ps in route-g), within a lane 10.4 ps, gate window 3.9 ps.
+
+Sign-off (signoff-bank-5)
+-------------------------
+
+The whole sign-off run on the development build passed every check. It still failed, on the five pending rows of
+route-g that nothing failed under any more::
+
+    SIGNOFF FAIL mimo_bank (not signed off): 25 passed; failed: equiv, rtl, ir, drc, slack
+    fail pending/*: nothing fails under the pending row mimo_bank:ir: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-bank-4 (route-g)
+     - signoff-bank-5 (route-h)
+   * - ir
+     - 21.0% (VDD), 13.2% (VSS), limit 2.0%
+     - 1.44% (VDD), 1.46% (VSS)
+   * - slack
+     - setup +12.2 ps at SS; hold -1.9 ps in shift at FF, 1 endpoint
+     - setup +22.5 ps at SS; hold +6.2 ps (functional) and +8.0 ps (shift) at FF
+   * - drc
+     - 2 markers of M6.W.3 on its 141 windows
+     - pass on its 141 windows
+   * - equiv, rtl
+     - 32 lane scan inputs differ
+     - pass
+   * - mutants
+     - survivors ``read_enable`` and ``lane_busy`` stuck at 1
+     - survivor ``lane_busy`` stuck at 1 (the bench now checks the SRAM enables while idle)
+
+The drop analysis fed VDD over 4,777 pads and VSS over 5,082. Own checks on route-f and route-h: utilization and
+channels, SLVT share (top 20.8%), scan shift through all 40 chains, flat timing (setup +18.1 ps at SS, hold
++6.2 ps at FF in functional mode and +8.0 ps in shift), idle power (10.48% of full load) and the IR split
+(1.93% on VDD and 1.75% on VSS in all) pass. ``make views`` passes, with the M7 check at 0 shapes on reserved
+tracks and 9,859 landing pads on free ones.
+
+Not examined: the middle channel still holds update-engine cells out to the die's edges (see the record of the
+middle channel), and the drop analysis rests on the chip's M8 at the new pad pitch.
