@@ -284,3 +284,26 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 0 (deck, 141 windows)
      - 38,835 (synthesis)
      - 7,984.4
+   * - release-1
+     - ``make signoff`` in a clean checkout with an empty ``build/``, stages built at commit 4c644ad, sign-off at
+       1e5f21e
+     - lane and top
+     - GDS of both levels, whole sign-off of both levels and every own check
+     - lane +39.0, top +22.5
+     - 0
+     - lane +13.8 (FF); top +6.2 (FF, functional), +8.0 (FF, shift)
+     - 0
+     - 0 (deck)
+     - lane 22,259, top 50,249
+     - 
+   * - release-lane, release-bank
+     - development build (same databases as release-1), commit 1e5f21e
+     - lane and top
+     - ``signoff run --release`` of each level: SIGNOFF PASS at both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -10,33 +10,33 @@ section), so the tap store has eight macros and the bank eleven SRAMs where the 
 
 ![mimo_bank routed, run route-h](runs/images/mimo_bank_routed.png)
 
-Both levels pass their whole sign-off run. The lane passed as signoff-lane-4 on route-f, and the top as
-signoff-bank-5 on route-h (commit 4c644ad), where every check passed and the run failed only on pending rows
-that nothing failed under any more. The table gives each target of the specification with its measured figure
-and the run that gave it. Runs are described in `runs/runs.rst`, and `runs/signoff.csv` holds the figures of the
-last recorded sign-off runs.
+**Both levels are signed off.** The release run release-1, `make signoff` from a clean checkout with an empty
+`build/`, gave SIGNOFF PASS at `mimo_lane` (on its run route-f) and at `mimo_bank` (on its run route-h), and every
+own check in `checks/` passed (see Release 1.0 below). The table gives each target of the specification with its
+measured figure and the run that gave it. Runs are described in `runs/runs.rst`. The development build's runs of
+the same stages (route-f, route-h, signoff-lane-4, signoff-bank-5) gave the same databases and figures.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +39.0 ps, extracted | signoff-lane-4 on route-f |
-| Setup at SS, top | slack >= 0 | +22.5 ps, extracted; flat across both levels +18.1 ps | signoff-bank-5 on route-h, `checks/flat_timing.tcl` |
-| Hold at FF, lane | slack >= 0 | +13.8 ps | signoff-lane-4 |
-| Hold at FF, top, functional mode | slack >= 0 | +6.2 ps; flat +6.2 ps | signoff-bank-5, `checks/flat_timing.tcl` |
-| Hold at FF, top, scan shift | slack >= 0 | +8.0 ps; flat +8.0 ps | signoff-bank-5, `checks/flat_timing.tcl` |
-| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 592.5 ps at SS, 391.7 ps at FF | route-h, extracted, `flow/clock_report.tcl` (`doc/clock_report.rst`) |
-| Skew across the block | <= 100 ps | 75.1 ps at SS, 71.3 ps at FF | route-h |
-| Skew within a lane | <= 80 ps | 10.4 ps at SS, 7.6 ps at FF | route-h |
-| Trunk arrivals at the eight regional gates | within 20 ps | 3.9 ps at SS, 2.8 ps at FF | route-h |
+| Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +39.0 ps, extracted | release-1, route-f |
+| Setup at SS, top | slack >= 0 | +22.5 ps, extracted; flat across both levels +18.1 ps | release-1, route-h; `checks/flat_timing.tcl` |
+| Hold at FF, lane | slack >= 0 | +13.8 ps | release-1 |
+| Hold at FF, top, functional mode | slack >= 0 | +6.2 ps; flat +6.2 ps | release-1; `checks/flat_timing.tcl` |
+| Hold at FF, top, scan shift | slack >= 0 | +8.0 ps; flat +8.0 ps | release-1; `checks/flat_timing.tcl` |
+| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 592.5 ps at SS, 391.7 ps at FF | release-1, extracted, `flow/clock_report.tcl` (`doc/clock_report.rst`) |
+| Skew across the block | <= 100 ps | 75.1 ps at SS, 71.3 ps at FF | release-1 |
+| Skew within a lane | <= 80 ps | 10.4 ps at SS, 7.6 ps at FF | release-1 |
+| Trunk arrivals at the eight regional gates | within 20 ps | 3.9 ps at SS, 2.8 ps at FF | release-1 |
 | Error-to-update latency | <= 16 cycles | 16 cycles, asserted in the RTL | every bench run |
-| Idle standard-cell power | <= 15% of full load | 10.48% (13.08 of 124.85 mW at SS, extracted parasitics) | route-f and route-h final netlists, `checks/idle_power.tcl` |
-| SLVT share of cells | <= 32% | lane 23.7%, top 20.8%, bank 23.1% | route-f, route-h, `checks/slvt_share.tcl` |
-| Lane utilization | 60% at most | 55.9% planned, 55.3% routed | route-f, `checks/utilization.tcl` |
-| Top channels | <= 12 um | 11.232 um | route-h |
-| Static IR drop, share of each level | lane 1.0%, top 2.0%, 3.0% in all | lane 0.489% (VDD) and 0.284% (VSS); top 1.44% (VDD) and 1.46% (VSS); 1.93% and 1.75% in all | signoff-lane-4, signoff-bank-5, `checks/ir_split.py` |
-| Scan shift through every chain | every chain | 40 of 40 chains (4 lane, 36 top), longest 564 flops | route-f and route-h netlists, `checks/scan_shift.sh` |
+| Idle standard-cell power | <= 15% of full load | 10.48% (13.08 of 124.85 mW at SS, extracted parasitics) | release-1, `checks/idle_power.tcl` |
+| SLVT share of cells | <= 32% | lane 23.7%, top 20.8%, bank 23.1% | release-1, `checks/slvt_share.tcl` |
+| Lane utilization | 60% at most | 55.9% planned, 55.3% routed | release-1, `checks/utilization.tcl` |
+| Top channels | <= 12 um | 11.232 um | release-1, `checks/utilization.tcl` |
+| Static IR drop, share of each level | lane 1.0%, top 2.0%, 3.0% in all | lane 0.489% (VDD) and 0.284% (VSS); top 1.44% (VDD) and 1.46% (VSS); 1.93% and 1.75% in all | release-1, `checks/ir_split.py` |
+| Scan shift through every chain | every chain | 40 of 40 chains (4 lane, 36 top), longest 564 flops | release-1, `checks/scan_shift.sh` |
 | Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, every sign-off run |
 | Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, every sign-off run |
-| DRC and LVS (sign-off decks), both levels | clean | pass | signoff-lane-4, signoff-bank-5 |
+| DRC and LVS (sign-off decks), both levels | clean | pass | release-1 |
 
 Timing figures of the top rest on the SRAMs' typical-only view with a 10% derate, so they are estimates. The
 top's static drop rests on the chip's M8 straps crossing the landing pads at the pitch given in the integration
@@ -65,13 +65,14 @@ reset simulation, runs `signoff run --only lock,design,bench,mutants,coverage` o
 synthesis, floorplan, power grid, scan and placement, holds it to the floorplan and scan targets, and runs
 `signoff run --early` on the placed lane and on the top's synthesized netlist.
 
-`make bank-final` builds every stage of both levels, the top's timing ECO (`make bank-eco`) included, and
-`make signoff` then writes the clock report and runs the whole sign-off of both levels and the project's own checks
+`make bank-final` builds every stage of both levels, the top's timing ECO (`make bank-eco`) included,
+and `make signoff` then writes the clock report and runs the whole sign-off of both levels and the project's own checks
 (`checks/`) on the final databases; it runs every part and fails at the end if any part failed. Results go to
 `build/`, which is a link to a folder outside the checkout. A stage is redone when the content of its inputs
 changes. Stages run at 8 threads and the top's detailed route at 12, since a stage repeats exactly only at the same
-thread count. A whole build from an empty `build/` takes about two and a half hours on this machine, and sign-off
-about an hour more.
+thread count. In the release run, on this machine and beside other runs, the stages of the lane took about 25
+minutes and those of the top about 70, the sign-off of both levels about an hour, and the own checks about 45
+minutes.
 
 ## Hand-off views
 
@@ -85,6 +86,17 @@ by `flow/clock_report.tcl`.
 Tools the project needs: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level
 off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5,
 Icarus Verilog, KLayout, Python 3 with NumPy, and GNU make.
+
+## Release 1.0
+
+Release 1.0 is commit 1e5f21e, tagged `v1.0`, and comes from the release run release-1: `make signoff` in a clean
+checkout with an empty `build/`, on this machine. The checkout was made at commit 4c644ad, which built every stage,
+and was brought to 1e5f21e before the sign-off step. The commits in between change the bench, the SRAM models,
+`signoff/pending` and documents, none of which is an input of a flow stage, so the databases are those of 1e5f21e.
+The run gave SIGNOFF PASS at both levels, and every own check passed. `make views` in the same checkout passed, and
+`signoff run --release` passed at both levels on the development build, whose databases are bit-identical to the
+release run's. Later commits change only this README, the run records and the clock report's header, which names
+the run.
 
 ## Where things are
 
