@@ -211,8 +211,7 @@ and "First accepted cycle after a reset".
 Power
 -----
 
-The figures below were measured on the routed netlists of run route-e, before the last RTL change to the lane's
-error stage, and the release run replaces them.
+The figures below come from the release run release-1 (top run route-h, lane run route-f).
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +220,15 @@ error stage, and the release run replaces them.
      - Value
      - How it was measured
    * - bank at full load
-     - 213.9 mW, of which 175.4 mW in the lanes (11.61 mW each) and the SRAMs
-     - sign-off power of the bench run ``workload`` at TT, with extracted parasitics
+     - 207.2 mW, of which 168.8 mW in the lanes (10.78 mW each) and the SRAMs (7.4 mW for each tap-store macro
+       and 7.7 mW for each staging macro)
+     - sign-off power of the bench run ``workload`` at SS, with extracted parasitics
    * - standard cells of the whole bank, full load
-     - 111.14 mW
-     - ``checks/idle_power.tcl`` at SS on the bench run ``workload``, without wire parasitics and without SRAMs
+     - 124.85 mW
+     - ``checks/idle_power.tcl`` at SS on the bench run ``workload``, with extracted parasitics of both levels and
+       without SRAMs
    * - standard cells of the whole bank, idle
-     - 12.99 mW, 11.69% of full load (limit 15%)
+     - 13.08 mW, 10.48% of full load (limit 15%)
      - the same on the bench run ``idle``, with every subcarrier inactive
 
 When idle, the rings stay empty, no slot runs, the regional gates stay shut and the SRAMs are not enabled. The
@@ -257,7 +258,8 @@ analysed from the M7 pads down, so the chip's own drop from its bumps to the pad
      - 18.9 mV
 
 The analysis adds a budget of 1.2 mW for each of the eight ``fakeregfile_32x46`` and 1.8 mW for each of the three
-``fakeregfile_64x64``, 15.0 mW in all, to the workload's standard-cell power.
+``fakeregfile_64x64`` to each macro's own power from its Liberty view at the workload's activity. In release-1 the
+top dropped 1.44% on VDD and 1.46% on VSS, and the lane 0.489% and 0.284%, so 1.93% and 1.75% in all.
 
 SRAM timing
 -----------
