@@ -142,8 +142,8 @@ symbols, so ``err_y`` is checked for the zero code also where a CMA error would 
 Mutants
 -------
 
-The mutants and coverage checks were run at both levels on the current RTL with ``--only mutants,coverage -j 4``.
-The bank's figures count the bank bench only, which is what a release counts. A release counts no extra bench,
+The figures with every bench come from the release run release-1 on the current RTL and bench. The bank's
+figures count the bank bench only, which is what a release counts. A release counts no extra bench,
 so the lane's figures are given with and without the lane bench. ``signoff run --release`` runs every check and
 takes no ``--only``, so the lane's figures without the lane bench come from its configuration with the
 ``extra_bench`` entry left out.
