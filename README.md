@@ -10,11 +10,12 @@ section), so the tap store has eight macros and the bank eleven SRAMs where the 
 
 ![mimo_bank routed, run route-h](runs/images/mimo_bank_routed.png)
 
-**Both levels are signed off.** The release run release-1, `make signoff` from a clean checkout with an empty
-`build/`, gave SIGNOFF PASS at `mimo_lane` (on its run route-f) and at `mimo_bank` (on its run route-h), and every
-own check in `checks/` passed (see Release 1.0 below). The table gives each target of the specification with its
-measured figure and the run that gave it. Runs are described in `runs/runs.rst`. The development build's runs of
-the same stages (route-f, route-h, signoff-lane-4, signoff-bank-5) gave the same databases and figures.
+**Both levels are signed off.** The release run release-1, `make signoff` from a clean checkout of commit 1e5f21e
+with an empty `build/`, gave SIGNOFF PASS at `mimo_lane` (on its run route-f) and at `mimo_bank` (on its run
+route-h), and every own check in `checks/` passed (see Release 1.0 below). The table gives each target of the
+specification with its measured figure and the run that gave it. Runs are described in `runs/runs.rst`. The
+development build's runs of the same stages (route-f, route-h, signoff-lane-4, signoff-bank-5) gave the same
+databases and figures.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
@@ -45,7 +46,7 @@ notes (pad rows every 8.64 um for each net).
 The RTL was frozen at commit 0620f00, and one change has been made since, with its reason in the specification's
 RTL freeze section: the lane no longer computes the y output's CMA error, which no logic read (commit bc4b733).
 Coverage of lines and branches (100% and 99.5% at the top, 100% and 100% in the lane) is checked in CI. One
-mutant of the top survives the bench (``lane_busy`` stuck at 1 in the regional gates, which costs clock power
+mutant of the top survives the bench (`lane_busy` stuck at 1 in the regional gates, which costs clock power
 only), since the bench may not look inside the design; `doc/verification.rst` lists it.
 
 What is closed: the specification, interface and review table; the RTL of both levels at full size; the
