@@ -11,7 +11,7 @@ LANE := $(FLOW)/mimo_lane
 BANK := $(FLOW)/mimo_bank
 SIGNOFF := build/signoff
 
-LANE_STAGES := floorplan pdn scan gplace dplace cts groute droute final
+LANE_STAGES := floorplan pdn scan gplace dplace cts groute droute eco final
 BANK_STAGES := floorplan pdn scan gplace dplace cts groute droute eco final
 
 .PHONY: all ci test function-checks flow-checks \
@@ -91,7 +91,11 @@ lane-groute: lane-cts
 lane-droute: lane-groute
 	flow/stage.sh mimo_lane droute
 
-lane-final: lane-droute
+# Timing and leakage ECO on the routed lane, by threshold voltage swaps only
+lane-eco: lane-droute
+	flow/stage.sh mimo_lane eco
+
+lane-final: lane-eco
 	flow/stage.sh mimo_lane final
 
 # Abstract and timing views of the routed lane, one session a corner
@@ -126,8 +130,7 @@ bank-groute: bank-cts
 bank-droute: bank-groute
 	flow/stage.sh mimo_bank droute
 
-# Timing ECO on the routed top: repair on extracted parasitics, and routing
-# of the touched nets only
+# Timing and leakage ECO on the routed top, by threshold voltage swaps only
 bank-eco: bank-droute
 	flow/stage.sh mimo_bank eco
 
@@ -246,6 +249,16 @@ check-flat-timing: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	  sta -no_init -exit checks/flat_timing.tcl
 	checks/tests/flat_timing_fails.sh $(CHECKS)/flat_timing_fails
 
+# Full-load power of the bank by level, group, component and threshold
+# flavour, on the idle power check's netlists, parasitics and activity, with
+# the script's bad-input test. It needs both levels' parasitics, so it runs
+# on the final databases.
+.PHONY: power-breakdown
+
+power-breakdown: check-idle-power
+	$(IDLE_POWER_ENV) sta -no_init -exit checks/power_breakdown.tcl
+	$(IDLE_POWER_ENV) checks/tests/power_breakdown_fails.sh $(CHECKS)/power_breakdown_fails
+
 # Static IR drop of both levels' sign-off runs against their shares of the
 # specification's limit
 check-ir-split:
@@ -260,6 +273,7 @@ signoff: clock-report
 	signoff run signoff/mimo_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/mimo_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) power-breakdown CHECK_STAGE=final || status=1; \
 	exit $$status
 
 clean:

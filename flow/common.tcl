@@ -10,7 +10,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build_dir/reports
 
 # Kit views, at SS unless a stage asks for another corner
-# LVT comes first in synthesis, so flops and clock buffers are LVT.
+# Synthesis maps flops to LVT, the first flavour it is given. The lane's
+# clock tree is LVT. The top's trunk, tree and spine clock gates are SLVT.
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set vt_flavours {L R SL}
 set lib_dir $platform_dir/lib/NLDM
@@ -120,7 +121,10 @@ proc save_stage {name} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Target density of global placement
-set place_density [dict get {mimo_lane 0.62 mimo_bank 0.60} $level]
+# At 0.60 the top's spine logic filled 230 um of the spine and left its east
+# 45 um nearly empty; at 0.50 it spreads over the whole spine for 3% more
+# wire.
+set place_density [dict get {mimo_lane 0.62 mimo_bank 0.50} $level]
 
 # Port names of a bus in bit order, or the name of a single-bit port
 proc port_bits {name} {

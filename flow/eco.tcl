@@ -1,6 +1,6 @@
-# Timing ECO on the routed database: hold repair at FF on extracted
-# parasitics by threshold voltage swaps, which keep every cell's footprint
-# and pins, so that no wire changes
+# ECO on the routed database: insertion, hold and slew repair on extracted
+# parasitics, then leakage recovery, all by threshold voltage swaps, which
+# keep every cell's footprint and pins, so that no wire changes
 source flow/common.tcl
 source flow/repair.tcl
 open_stage droute two
@@ -98,7 +98,9 @@ puts "ECO: $clock_swaps clock cells swapped to a faster flavour"
 # on its path with the most setup slack at SS, as long as that slack stays
 # above the setup margin; it stops when hold meets the margin or no cell is
 # left to slow.
-set eco_hold_margin $hold_margin
+# The lane keeps 11 ps, since flat timing reads its inside 4 to 6 ps worse
+# than the lane alone and the specification's margin is 5 ps.
+set eco_hold_margin [dict get {mimo_lane 11 mimo_bank 8} $level]
 set slower {_SL _L _L _R}
 set swaps 0
 set stuck {}
@@ -184,6 +186,8 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 puts "ECO: $slew_swaps drivers swapped to a faster flavour for slew"
+
+source $flow_dir/recover_leakage.tcl
 slack_row after
 
 save_stage eco

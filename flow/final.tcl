@@ -1,7 +1,7 @@
 # Final views: database, DEF, netlist, extracted parasitics, timing at SS
 # and FF, GDS and a picture of the routed layout
 source flow/common.tcl
-open_stage [dict get {mimo_lane droute mimo_bank eco} $level] two
+open_stage eco two
 set block [ord::get_db_block]
 
 # Netlist without the physical-only cells

@@ -128,20 +128,16 @@ proc serpentine {flops axis ascending bin} {
   return $ordered
 }
 
-# A chain must not end on a synchronizer's first stage: move such a flop
-# ahead of the last flop that isn't one
+# A chain must not end on a synchronizer's first stage: the last flop that
+# is not one moves to the end
 proc end_clear_of {flops stages} {
-  set last [expr {[llength $flops] - 1}]
-  set moved 0
-  while {$last > 0 && [dict exists $stages [[lindex $flops end] getName]]} {
-    set flop [lindex $flops end]
-    set flops [linsert [lrange $flops 0 end-1] end-1 $flop]
-    incr moved
-    if {$moved > $last} {
-      error "every flop of a chain is a synchronizer's first stage"
-    }
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $stages [[lindex $flops $index] getName]]} break
   }
-  return $flops
+  if {$index < 0} {
+    error "every flop of a chain is a synchronizer's first stage"
+  }
+  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 }
 
 # Connect one chain from scan_in[index] through the flops to scan_out[index].

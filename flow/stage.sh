@@ -11,10 +11,9 @@ build_dir=${BUILD_DIR:-build/flow/$level}
 lane_dir=${LANE_BUILD_DIR:-build/flow/mimo_lane}
 mkdir -p "$build_dir/logs"
 
-# The top's final views come from its timing ECO, the lane's from detailed
-# routing
+# Each level's final views come from its ECO on the routed database
 final_source() {
-  if [ "$1" = mimo_bank ]; then echo eco; else echo droute; fi
+  echo eco
 }
 
 shared="flow/common.tcl flow/geometry.tcl flow/report.tcl constraints/$level.func.sdc"
@@ -27,7 +26,7 @@ case $stage in
   cts) inputs="$build_dir/dplace.odb flow/$level/cts.tcl flow/repair.tcl"; output=cts.odb ;;
   groute) inputs="$build_dir/cts.odb flow/global_route.tcl flow/repair.tcl"; output=groute.odb ;;
   droute) inputs="$build_dir/groute.odb flow/detail_route.tcl"; output=droute.odb ;;
-  eco) inputs="$build_dir/droute.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl"; output=eco.odb ;;
+  eco) inputs="$build_dir/droute.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/recover_leakage.tcl"; output=eco.odb ;;
   final) inputs="$build_dir/$(final_source $level).odb flow/final.tcl"; output=final.gds ;;
   abstract) inputs="$build_dir/final.odb $build_dir/final.spef flow/abstract.tcl"; output=mimo_lane.lef ;;
   *) echo "unknown stage $stage" >&2; exit 2 ;;

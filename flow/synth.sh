@@ -17,7 +17,7 @@ if [ "$level" = mimo_lane ]; then
 fi
 inputs="$rtl_files flow/$level/config.mk constraints/$level.func.sdc flow/synth.sh flow/synth_report.tcl"
 if [ "$level" = mimo_bank ]; then
-  inputs="$inputs flow/mimo_bank/canonicalize.tcl"
+  inputs="$inputs flow/mimo_bank/canonicalize.tcl $lane_dir/mimo_lane.lef"
 fi
 stamp=$( (sha256sum $inputs; echo "$dont_use") | sha256sum | awk '{print $1}')
 if [ -f "$build_dir/synth.v" ] && [ -f "$build_dir/synth.stamp" ] && [ "$(cat "$build_dir/synth.stamp")" = "$stamp" ]; then

@@ -1,5 +1,101 @@
-# Bank chains: lane chains followed by spine segments, lockup latches between clock trees
+# Bank chains: clock gate clones, then lane chains followed by spine
+# segments, lockup latches between clock trees
 set block [ord::get_db_block]
+
+# Clock gate clones
+# Below one gate, the registers of a large group (up to 648, spread over
+# 200 um) hung on a tree of four levels. Between two such groups, as between
+# the stages of the tap hold, which load each other's outputs through no
+# logic, those levels and the delay buffers ahead of each gate were clock
+# path that the two ends did not share, and its 5% derate left most of
+# 4,300 links short of hold (route-h). The spine's gated registers are
+# therefore cut by location into regions of at most 320, and each gate gets
+# a clone for every 32 or fewer of its registers in a region, beside them
+# and with the gate's own enables. The clones are the leaves of the gate branch's tree,
+# and the clones of one region stand together, so registers of two stages
+# share the tree down to their gates.
+set region_size 320
+set clone_size 32
+set clone_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+proc clusters_of {flops size} {
+  if {[llength $flops] <= $size} {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach flop $flops {
+    lassign [[$flop getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $flop]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $index $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters_of [lrange $sorted 0 $half-1] $size] [clusters_of [lrange $sorted $half end] $size]]
+}
+proc place_at_centre {inst flops} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [[$flop getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $inst setPlacementStatus PLACED
+}
+set eq_root [[[$block findInst u_eq_clock_mux/u_and_or] findITerm Y] getNet]
+set gate_of {}
+set gated_flops {}
+foreach iterm [$eq_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *u_lane_gates/* [$gate getName]]} continue
+  $gate swapMaster $clone_master
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      dict set gate_of $load $gate
+      lappend gated_flops $load
+    }
+  }
+}
+set regions [clusters_of $gated_flops $region_size]
+set clones 0
+set placed {}
+foreach region $regions {
+  set by_gate {}
+  foreach flop $region {
+    dict lappend by_gate [dict get $gate_of $flop] $flop
+  }
+  dict for {gate region_flops} $by_gate {
+    foreach flops [clusters_of $region_flops $clone_size] {
+      if {![dict exists $placed $gate]} {
+        dict set placed $gate 1
+        place_at_centre $gate $flops
+        continue
+      }
+      set name [$gate getName]_clone_[incr clones]
+      set clone [odb::dbInst_create $block $clone_master $name]
+      [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+      [$clone findITerm CLK] connect $eq_root
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach flop $flops {
+        $flop disconnect
+        $flop connect $net
+      }
+      place_at_centre $clone $flops
+    }
+  }
+}
+puts "Clock gate clones: $clones for [dict size $placed] gates in [llength $regions] regions of at most $region_size registers"
+
 set domains [dict create eq_clk [scan_flops_of eq_clk] ch_clk [scan_flops_of ch_clk]]
 set stages [first_stages $domains]
 set ::scan_trees {}

@@ -211,15 +211,20 @@ puts "Spine branch: [expr {[llength $spine_loads] - $spine_gates - [llength $por
 
 # Output port registers
 # cr_valid and cr_tag run on the ungated clock and cr_data below the output
-# gate, and all of them face the east pins under one port budget. On the
-# spine branch, cr_valid was clocked 53 ps after cr_data (route-e), over the
-# port skew limit. Now they hang on a buffer of the gate branch beside the
-# output gate, so that both sets share the path to the gate and are balanced
-# as two neighbouring groups.
-set output_gate [$block findInst u_datapath/u_symbol_collect/u_output_gate/u_cell]
-lassign [[$output_gate findITerm CLK] getAvgXY] found gate_x gate_y
+# gate's clones, and all of them face the east pins under one port budget.
+# On the spine branch, cr_valid was clocked 53 ps after cr_data (route-e),
+# over the port skew limit. Now they hang on a buffer of the gate branch
+# among them, a leaf of the same tree as the clones beside them.
+set port_x 0
+set port_y 0
+foreach iterm $port_loads {
+  lassign [$iterm getAvgXY] found x y
+  incr port_x $x
+  incr port_y $y
+}
 set port_root [trunk_buffer clock_port_registers BUFx4_ASAP7_75t_SL \
-  [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] $gate_root]
+  [ord::dbu_to_microns [expr {$port_x / [llength $port_loads]}]] \
+  [ord::dbu_to_microns [expr {$port_y / [llength $port_loads]}]] $gate_root]
 [$block findInst clock_port_registers] setPlacementStatus PLACED
 foreach iterm $port_loads {
   move_load $iterm $port_root
@@ -231,9 +236,11 @@ puts "Port register branch: [llength $port_loads] registers"
 global_connect
 
 # Spine and ch_clk trees
-# The tree builder makes the spine branch and every gated branch below it,
-# and ch_clk's tree, whose registers all stand in the west part of the
-# spine. A gated net gets a tree only when it is listed.
+# The tree builder makes the register branch, the gate branch down to the
+# clones, and ch_clk's tree, whose registers all stand in the west part of
+# the spine. A gated net gets a tree only when it is listed. Without the
+# tree builder's dummy loads, which balance branches by adding capacitance,
+# the spine had 1,217 fewer clock cells.
 proc gated_nets {root} {
   set nets [list $root]
   set found {}
@@ -253,10 +260,13 @@ proc gated_nets {root} {
   }
   return $found
 }
-set tree_nets [concat [gated_nets $spine_root] [gated_nets $gate_root] [gated_nets $ch_root] [list [$port_root getName]]]
+# Every gate on the gate branch drives one cluster, which needs no tree of
+# its own.
+set tree_nets [concat [gated_nets $spine_root] [list [$gate_root getName]] [gated_nets $ch_root] [list [$port_root getName]]]
 puts "Tree builder roots: [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -apply_ndr none
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -apply_ndr none \
+  -dont_use_dummy_load
 
 # The tree builder left a few flops on the upper nets of the gated trees,
 # beside the buffers of the level below: six below g_hold_b[2] hung on a
@@ -393,14 +403,14 @@ detailed_placement
 
 # Balance
 # A lane flop sees the trunk, its gate and the lane's own tree. In the
-# spine, the tree builder balances neither the ungated registers against
-# the gated ones nor one gated branch against another, and short paths
-# between such groups then need hold buffers by the thousand. Each group of
-# flops (an ungated sub-tree, or everything below one clock gate) gets
-# buffers ahead of it until its mean latency reaches a common target: the
-# latest group's mean, at most 570 ps, which leaves the spread inside a
-# group under the 600 ps limit. The lanes reach it through equal delay
-# stages in both arms of the H, so their gates stay alike.
+# spine, the tree builder balances neither the register branch against the
+# gate branch nor the SRAMs against either, and short paths between such
+# groups then need hold buffers by the thousand. The groups of flops (an
+# ungated sub-tree, a clone's registers, an SRAM) are brought to a common
+# target: the 95th percentile of their mean latencies, at most 570 ps, which
+# leaves the spread inside a group under the 600 ps limit. The lanes reach
+# it through equal delay stages in both arms of the H, so their gates stay
+# alike.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc late_arrival {iterm} {
@@ -488,12 +498,15 @@ proc delay_ahead_of {pin cell} {
 set delay_count 0
 set target_limit 570.0
 set groups [concat [groups_below [$block findNet clock_spine_net]] [groups_below [$block findNet clock_gates_net]]]
-set latest 0.0
-foreach group $groups {
-  set latest [expr {max($latest, [mean [lmap flop [lindex $group 1] {late_arrival $flop}]])}]
-}
-set target [expr {min($latest, $target_limit)}]
-puts [format "Latest spine group %.1f ps, lanes %.1f ps, target %.1f ps" $latest [lane_mean] $target]
+# The target is the 95th percentile of the groups' means, so that a few
+# late clusters at the ends of the gate branch don't delay every other group.
+set means [lsort -real [lmap group $groups {mean [lmap flop [lindex $group 1] {late_arrival $flop}]}]]
+set latest [lindex $means end]
+set late [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+set target [expr {min(max($late, [lane_mean]), $target_limit)}]
+puts [format "Spine groups: %d, mean latency %.1f to %.1f ps, 95th percentile %.1f ps" \
+  [llength $means] [lindex $means 0] $latest $late]
+puts [format "Lanes %.1f ps, target %.1f ps" [lane_mean] $target]
 
 # Lanes: a stage at a time ahead of each arm buffer
 set arm_stages 0
@@ -507,19 +520,43 @@ while {$arm_stages < 8 && [lane_mean] < $target - 10} {
 }
 puts [format "Lanes: %d delay stages in each arm, flops at %.1f ps" $arm_stages [lane_mean]]
 
+# Branches
+# Delay that every group below a branch lacks goes ahead of the branch's
+# root, where the groups share it, and not ahead of each group, where it
+# would be clock path that neighbouring groups don't share.
+foreach root {clock_spine clock_gates} {
+  set below [groups_below [[[$block findInst $root] findITerm Y] getNet]]
+  set added 0
+  while {$added < 12} {
+    set branch_latest 0.0
+    foreach group $below {
+      set branch_latest [expr {max($branch_latest, [mean [lmap flop [lindex $group 1] {late_arrival $flop}]])}]
+    }
+    if {$target - $branch_latest < 15} break
+    delay_ahead_of [[$block findInst $root] findITerm A] BUFx4_ASAP7_75t_L
+    incr added
+  }
+  puts [format "%s: %d groups, %d delay buffers, latest group %.1f ps" $root [llength $below] $added $branch_latest]
+}
+
 # Spine groups
+# The clusters below the gates are leaves of one tree, which balances them,
+# and a delay buffer ahead of one of them is clock path that its
+# neighbours don't share. Only a cluster 40 ps or more early gets one.
 foreach group $groups {
   lassign $group head flops
+  set gated [string match ICG* [[[$head getInst] getMaster] getName]]
+  set step [expr {$gated ? 40 : 15}]
   set added 0
   while {$added < 12} {
     set early [expr {$target - [mean [lmap flop $flops {late_arrival $flop}]]}]
-    if {$early < 15} break
+    if {$early < $step} break
     delay_ahead_of $head BUFx4_ASAP7_75t_L
     incr added
   }
   # A smaller SLVT buffer, about half the step, takes the rest down to 8 ps
   # or less, since the groups' last differences set most hold buffers.
-  if {$early >= 8} {
+  if {!$gated && $early >= 8} {
     delay_ahead_of $head BUFx2_ASAP7_75t_SL
     incr added
     set early [expr {$target - [mean [lmap flop $flops {late_arrival $flop}]]}]

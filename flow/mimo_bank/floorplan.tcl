@@ -82,26 +82,38 @@ foreach inst $stage_macros {
 }
 
 # Tap store
-# The macros stand in one row centred on the spine's midpoint, in
-# back-to-back pairs (R0 then MY) with a pin channel between pairs, so that
-# the broadcast to the four columns starts from the middle. An odd last
+# Each half-set is bit-sliced over the eight macros, and the update engine
+# holds, updates and writes back every bit beside the macro that stores it.
+# The pairs are therefore spread evenly over the spine from column 1's west
+# edge, east of the sample feed, to the east end, one to each quarter of
+# that stretch, so that each pair carries a quarter of the engine. No pair
+# covers a column tap of the clock trunk on the centre line. Each pair is an
+# R0 macro, pins west, and an MY macro, pins east, back to back. An odd last
 # macro stands alone in R0.
 set tap_macros [macros_of fakeregfile_32x46]
 set tap_master [[ord::get_db] findMaster fakeregfile_32x46]
 set tap_width [ord::dbu_to_microns [$tap_master getWidth]]
 set tap_height [ord::dbu_to_microns [$tap_master getHeight]]
-set pair_pitch 20.736
-set pairs [expr {([llength $tap_macros] + 1) / 2}]
-set last_width [expr {[llength $tap_macros] % 2 ? $tap_width : 2 * $tap_width}]
-set row_width [expr {($pairs - 1) * $pair_pitch + $last_width}]
-set tap_x [on_grid [expr {$die_width / 2 - $row_width / 2}] $lane_x_grid]
 set tap_y [on_grid [expr {$spine_middle - $tap_height / 2}] 2.16]
+set engine_west [expr {$lane_width + $channel}]
+set pairs [expr {([llength $tap_macros] + 1) / 2}]
+set pair_pitch [expr {($die_width - $engine_west) / $pairs}]
+set pair 0
 foreach {west east} $tap_macros {
+  set centre [expr {$engine_west + ($pair + 0.5) * $pair_pitch}]
+  for {set column 0} {$column < 4} {incr column} {
+    set tap_column [expr {$column * ($lane_width + $channel) + $lane_width / 2}]
+    set clear [expr {$tap_width + 3.0}]
+    if {abs($centre - $tap_column) < $clear} {
+      set centre [expr {$tap_column + ($centre < $tap_column ? -$clear : $clear)}]
+    }
+  }
+  set tap_x [on_grid [expr {$centre - $tap_width}] $lane_x_grid]
   place_macro -macro_name [$west getName] -location [list [format %.3f $tap_x] [format %.3f $tap_y]] -orientation R0
   if {$east ne ""} {
     place_macro -macro_name [$east getName] -location [list [format %.3f [expr {$tap_x + $tap_width}]] [format %.3f $tap_y]] -orientation MY
   }
-  set tap_x [expr {$tap_x + $pair_pitch}]
+  incr pair
 }
 
 # Taps, with rows cut 1.08 um around every macro and lane
@@ -109,6 +121,22 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 1.08
+
+# Channels
+# The channels between lanes keep their taps, rails and straps, and the
+# trunk's wires, but no spine logic. Open, they drew up to 2,268 of the
+# update engine's cells, hold buffers and clock cells out to the die's edges
+# (route-e), on wires that crossed the lanes' pin rows. The blockages come
+# after the taps, which the channels' rows still get, and are soft: hard
+# ones fail the placement check on the taps and end caps that they cover.
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [ord::microns_to_dbu [expr {($column + 1) * $lane_width + $column * $channel}]]
+  set x1 [ord::microns_to_dbu [expr {($column + 1) * ($lane_width + $channel)}]]
+  foreach {y0 y1} [list 0 $spine_bottom $spine_top $die_height] {
+    set blockage [odb::dbBlockage_create $block $x0 [ord::microns_to_dbu $y0] $x1 [ord::microns_to_dbu $y1]]
+    $blockage setSoft
+  }
+}
 
 # Pins
 # West: the channelizer, clocks, resets and scan inputs, with eq_clk on the

@@ -8,10 +8,12 @@ set_dont_use $dont_use_cells
 
 # Tree
 # LVT buffers of x8 and x12 on M5 wires keep the pin-to-flop insertion within
-# the 250 ps that the budget gives the lane.
+# the 250 ps that the budget gives the lane. The tree builder's dummy loads,
+# which balance branches by adding capacitance, took 118 cells and clock
+# power in every lane for 10 ps of skew against the 80 ps allowed.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
