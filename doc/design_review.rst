@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements. Each finding below was shown
-with a failing case. A second reading of the plan added three more cases (S1 to S3). The table keeps the
+with a failing case. A second reading of the plan added three more cases (S1 to S3). For release 1.1, a reading of
+the specification's new floorplan section against the requirements alone added F1 to F8. The table keeps the
 result and names the test or run that covers each finding. A run that does not exist yet is marked as planned.
 
 .. list-table::
@@ -140,3 +141,59 @@ result and names the test or run that covers each finding. A run that does not e
      - Each domain learns of the other's reset only through synchronizers, and pointers are cleared only while
        both sides are in ring reset.
      - bench runs ``ch_reset`` and ``overlap``; the crossing check of sign-off
+   * - F1
+     - The last tap-store pair holds 60 bits of a half-set against 92 for each other pair, and three 14-bit values
+       are split between two pairs, so the last quarter carries about 18% of the update engine and three taps'
+       carry chains cross a quarter. At the flow's density of 0.60 the east 45 um stayed at 7 to 10% cell area.
+     - medium
+     - The bit order is the frozen RTL's, so the pairs keep their quarters, and the top is placed at a target
+       density of 0.50, at which every bin from the sample feed to x = 345 um holds 34 to 49%. Placing the pairs
+       by their bit counts is left open.
+     - density per bin of run place-j5; channel cells and density of run route-j (its record)
+   * - F2
+     - The longest broadcast run, from the last pair to column 0's register, is about 290 um in one cycle, not the
+       200 um that the section first gave.
+     - medium
+     - The section gives 290 um. It is one register stage, with repeaters on M4 and M6.
+     - setup at SS of run route-j, the worst path from the store output register to a column register
+   * - F3
+     - The CMA y-output image runs from the write registers of pair 0 to the write pins of pairs 2 and 3, about
+       220 um, and up to 168 bits cross the spine's middle cuts.
+     - medium
+     - Each write is one register stage, with no timing exception. The assignment of components to macros is the
+       frozen RTL's bit order.
+     - setup at SS of run route-j, paths from the write registers to the tap-store write pins; the exceptions check
+       of sign-off
+   * - F4
+     - The 3 um between a pair and a column tap of the trunk was not derived, and the last pair's west edge stands
+       2.81 um from column 3's tap.
+     - medium
+     - The section derives the rule from the row cut of 1.08 um around a macro and the tap buffer's 0.65 um half
+       width, and gives the pairs' places.
+     - the tree stage of run route-j places every trunk cell at its place; gate arrival window in the clock report
+   * - F5
+     - Soft channel blockages bind only global placement, so repair and hold buffers can be legalized into the
+       channels.
+     - low
+     - The channel cells are counted by module on the final database. Hard blockages fail the placement check on
+       the channels' taps and end caps.
+     - channel cells of run route-j (its record)
+   * - F6
+     - The three staging macros stand side by side with their pins east, so the write data from the west pins
+       crosses the macros' footprints.
+     - low
+     - Unchanged since run route-c. Each macro has a pin channel of 8.92 um in front of it, and the macros block
+       only M1 to M4.
+     - detailed routing of run route-j with no violation
+   * - F7
+     - Spreading the pairs moves the places where the macros' current enters the grid, which the section does
+       not discuss.
+     - low
+     - Each macro keeps its own M5 pairs, and the M7 straps over the macro rows follow the macros' places.
+     - static drop in sign-off and ``checks/ir_split.py`` on run route-j
+   * - F8
+     - The error of a west lane must reach the last pair's updater units, about 300 um, through the select and the
+       shift decode in one cycle, the tightest stage of the update loop.
+     - low
+     - One register stage, placed by the timing-driven placer between the lanes' return registers and the units.
+     - setup at SS of run route-j, paths into the shift and operand registers

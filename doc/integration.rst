@@ -9,6 +9,10 @@ routes on M1 to M7. It leaves M8 and above to the chip, and on M7 it keeps one t
 banks' sample buses. What the ports carry, and in what order, is in the specification and the interface document.
 Here we give what the chip needs to place, supply, clock and time the block.
 
+The figures below are those of release 1.0. Release 1.1, which is in work, keeps the block's outline, pins and
+budgets, and changes the clock, power and drop figures (the README gives those of its development run
+route-j).
+
 Outline and pins
 ----------------
 

@@ -596,12 +596,14 @@ The rows are flush with the die's north and south edges, and the outer lanes are
 east edges. The channels between neighbouring lanes are at most 12 um wide, and the derivation below plans
 10 um. The spine runs the full width between the two rows and holds, from west to east:
 
-* the west pins and the ingress
+* the west pins, the ingress and the scheduler
 * the three staging macros
 * the sample feed
-* the eight tap-store macros in four back-to-back pairs, centred on the midpoint
-* the update engine
-* the symbol collect and the ``cr_`` pins at the east edge
+* the eight tap-store macros in four back-to-back pairs, one in each quarter of the stretch from column 1's
+  west edge to the east end, with the update engine and the tap feed spread along them
+* the symbol collector's output registers and the ``cr_`` pins at the east edge
+
+The symbol collector's return registers stand beside each column's lane pins.
 
 Columns are counted from the west, so lanes 0 and 1 stand at the west edge. North lanes (even ``l``) are placed
 R0 and south lanes (odd ``l``) MX, so the pin edge of every lane faces the spine. Lanes route on M1 to M6 and
@@ -612,24 +614,66 @@ the broadcast and the supply landing pads, and nothing wide.
 
 Macros are placed by script, on track, with their pins toward the logic that uses them. Every macro has all its
 signal pins on one edge, on M4. The staging macros stand side by side in the west part of the spine with their
-pin edges to the east, where the sample feed reads them. The tap-store macros form one row at the midpoint, so
-that the broadcast to the four columns is symmetric. Each of the four pairs is an R0 macro, pins to the west,
-and an MY macro, pins to the east, placed back to back. Between pairs there is a pin channel wide enough for
-about five hold buffers on each input.
+pin edges to the east, where the sample feed reads them. Each tap-store pair is an R0 macro, pins to the west,
+and an MY macro, pins to the east, placed back to back, so that each macro has a pin channel of its own.
+
+The tap-store pairs are placed from the update engine's data flow. A half-set is bit-sliced over the eight
+macros, 46 bits to a macro, and every bit of it follows one path through the engine: from the macro's read
+pins into the tap hold (11 stages of 336 flops), through the updater's unit for that tap (12 units of about
+1,175 cells), into the update and write registers and back to the same macro's write pins. Most of the engine's
+25,000 cells sit on these paths, so each macro carries its own slice of the engine. Only the error select, the
+shift decode and the window are shared by every unit. With the four pairs together at the midpoint (run
+route-h), the engine crowded into the 207 um around them at 41 to 53% cell area at global placement, 2,199 of
+its cells went into the channels between lanes, and the spine's east 68 um held 6%. The pairs are therefore
+spread evenly over the 272.6 um from column 1's west edge (x = 94.608 um) to the east end, one to each 68.1 um
+quarter, so that each quarter holds the slice of its pair. The stretch starts east of the sample feed, which
+holds the west part of the spine with the scheduler and the staging store. Each pair straddles the spine's centre
+line, where the trunk runs on M6 above the macros, so a pair must leave the trunk's column taps free. A pair whose
+centre would lie within one macro width and 3 um of a column tap is moved to that distance, which keeps its near
+edge about 3 um from the tap's centre: the rows stop 1.08 um short of the macro, and the tap buffer reaches
+0.65 um either side of its centre. On the grid of 0.432 um the pairs stand at x = 120.96, 190.94, 258.77 and
+328.32 um (west edges; pairs 0 and 3 moved by the rule), 84.24 um from the die's south edge, with each macro
+6.08 x 16.8 um. The last pair holds only 60 bits of a half-set, since 8 x 46 = 368 bits hold 336, and three
+14-bit values are split between two pairs (at bits 92, 184 and 276), both by the frozen RTL's bit order.
+
+The placer's target density caps each bin, and at the flow's former target of 0.60 the engine still packed into
+230 um and left the spine's east 45 um at 7 to 10% cell area, with the lightly loaded last pair there. The top is
+therefore placed at a target density of 0.50. Every
+23 um of the spine from the sample feed to x = 345 um then holds 34 to 49%, and the last 22 um, at the east pins,
+holds the symbol collector's output registers (run place-j5).
+
+Spreading the pairs lengthens three groups of wires, each of which has a full cycle:
+
+* The store output register rounds each tap where it is read, and each column register gathers the whole
+  half-set of 192 coefficient bits from all four pairs. The longest run, from the last pair to column 0's
+  register, is about 290 um, against 140 um from the midpoint before.
+* In CMA mode the y-output taps are written as the counterparts of the x-output taps, which lie in other
+  macros: XX (pair 0) feeds YY (pairs 2 and 3), and XY (pairs 0 and 1) feeds YX (pairs 1 and 2). These 168
+  bits run from the write registers to the macros' write pins, one cycle for each write (cycles 14 and 15), up to
+  about 220 um.
+* The chosen lane's error and the shift decode reach every updater unit, over the whole stretch, so the error of
+  a west lane travels about 300 um to the last pair's units in one cycle.
+
+The update loop keeps its 16 cycles, since no stage is added.
+
+Each of these stays one register stage to a cycle, with no timing exception. Spine logic stays out of the channels
+between lanes, whose lanes have no pins there. The floorplan script puts soft placement blockages over the
+channels beyond the spine, after the taps, so that global placement leaves a channel its taps, rails and straps.
+Hard blockages fail the placement check on the taps and end caps that they cover.
 
 Outline
 ~~~~~~~
 
-The outline is derived from the lane's cell area at synthesis, 2,782 um2 at ``TAPS`` = 6 with the current lane
-RTL. The plan had assumed 24,000 cells at about 0.15 um2 a cell, which is 3,600 um2. The measured lane has about
-as many cells but smaller ones, about 0.125 um2 a cell.
+The outline is derived from the lane's cell area at synthesis, 2,593 um2 at ``TAPS`` = 6 with the lane RTL of
+commit bc4b733. The plan had assumed 24,000 cells at about 0.15 um2 a cell, which is 3,600 um2. The measured
+lane has fewer cells and smaller ones, about 0.125 um2 a cell.
 
 Synthesis maps every register to a plain flop, and the scan script later swaps in the kit's scan flop, which is
-1.35 um wide in place of 1.08 um. The lane's flops therefore grow by about 86 um2, which gives 2,868 um2. The
+1.35 um wide in place of 1.08 um. The lane's flops therefore grow by about 80 um2, which gives 2,674 um2. The
 clock tree and timing repair then add cell area. On this kit that is 8 to 24% for a block that misses timing,
 and the first routed lane (run route-b), which met timing with margin, grew by 4.5%. We take 6%, which gives
-3,040 um2. The outline is sized for 59%, one point under the 60% target, because the taps and end caps come on
-top of the cell area. The lane core is then 3,040 / 0.59 = about 5,152 um2.
+2,834 um2. The outline is sized for 59%, one point under the 60% target, because the taps and end caps come on
+top of the cell area. The lane core is then 2,834 / 0.59 = about 4,803 um2.
 
 With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channels of 10 um, the die is
 ``4w + 30`` wide and ``2h + h_s`` high, and the 2:1 ratio gives
@@ -638,33 +682,33 @@ With lane width ``w``, lane height ``h``, spine height ``h_s`` and three channel
 
    4w + 30 = 2(2h + h_s)
 
-The spine height is set by its wiring. The worst cut across the spine is just west of the midpoint. About 780
-signals pass it: the samples for the two east columns (2 columns x 5 samples x 2 polarizations x 12 bits =
-240), the chosen lane's window for the update engine (6 samples x 2 x 12 = 144), the half-set going west
-(192) and the errors and symbols of the two west columns (4 lanes x 52 = 208). The east-west layers are M2,
-M4 and M6. M2 is left to local wiring, and the tap-store row blocks M4 over its 16.8 um height. With ``h_s`` =
-58 um, M4 has (58 - 16.8) / 0.048 = about 858 tracks beside the row, and M6 has 58 / 0.064 = about 906
-tracks, of which the supply straps take about 15%, leaving about 770. The 780 signals then fill
-780 / (858 + 770) = about 48% of these tracks. The rest is left to the spine's own wiring and to the escape of
-the tap-store macros' 736 data pins, which use the same layers. The top's global routes (runs route-c and
-route-d) had no overflow with ``h_s`` = 58.32 um, so it stays.
+The spine height is set by its wiring. About 780 signals cross the spine's busiest cut: the samples for two
+columns (2 columns x 5 samples x 2 polarizations x 12 bits = 240), the chosen lane's window for the update
+engine (6 samples x 2 x 12 = 144), a half-set's coefficients (192) and the errors and symbols of two columns
+(4 lanes x 52 = 208). The east-west layers are M2, M4 and M6. M2 is left to local wiring, and a tap-store pair
+blocks M4 over its 16.8 um height. With ``h_s`` = 58 um, M4 has (58 - 16.8) / 0.048 = about 858 tracks beside a
+pair, and M6 has 58 / 0.064 = about 906 tracks, of which the supply straps take about 15%, leaving about 770.
+The 780 signals then fill 780 / (858 + 770) = about 48% of these tracks. The rest is left to the spine's own
+wiring and to the escape of the tap-store macros' data pins, which use the same layers. The top's global routes
+(runs route-c to route-h) had no overflow with ``h_s`` = 58.32 um, so it stays.
 
-With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 5,152:
+With ``h_s`` = 58 the ratio gives ``4w + 30 = 4h + 116``, so ``w = h + 21.5``. With ``w h`` = 4,803:
 
 .. code-block:: text
 
-   h^2 + 21.5 h - 5152 = 0
-   h = (-21.5 + sqrt(21.5^2 + 4 x 5152)) / 2 = (-21.5 + 145.2) / 2 = 61.8 um
-   w = 61.8 + 21.5 = 83.3 um
+   h^2 + 21.5 h - 4803 = 0
+   h = (-21.5 + sqrt(21.5^2 + 4 x 4803)) / 2 = (-21.5 + 140.3) / 2 = 59.4 um
+   w = 59.4 + 21.5 = 80.9 um
 
 The lane's floorplan script makes the same computation from the synthesized netlist and then puts the
 outline on the grids that the top needs. The lane height is an odd multiple of 2.16 um, half the M6 strap
 pitch, so that north and south lanes share one strap grid, and 1.35 um of it is kept clear of rows for the
 pin margin and the last row. The lane width and the channels are multiples of 0.432 um, the channels lie
-between 8.64 and 11.664 um, and the spine is 58.32 um high. On these grids the smallest lane with at least
-5,152 um2 of rows is 84.672 x 62.64 um, with 5,189.5 um2 of rows and 9.504 um channels. The next smaller lane
-height, 58.32 um, has room for at most about 4,600 um2 of rows. The top's floorplan script builds the die around the
-lane's abstract.
+between 8.64 and 11.664 um, and the spine is 58.32 um high. The next lane height below 62.64 um, 58.32 um, has
+room for at most about 4,600 um2 of rows, so the lane is 62.64 um high and the die 183.6 x 367.2 um. The
+channels of at most 11.664 um then need a lane at least (367.2 - 3 x 11.664) / 4 = 83.05 um wide, which is
+83.376 um on the grid, with 5,110 um2 of rows and 11.232 um channels. The top's floorplan script builds the die
+around the lane's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -674,19 +718,19 @@ lane's abstract.
    * - die
      - 367.2 x 183.6 um
    * - lane
-     - 84.672 x 62.64 um, rows from 1.08 um above the pin edge to 0.27 um below the far edge
+     - 83.376 x 62.64 um, rows from 1.08 um above the pin edge to 0.27 um below the far edge
    * - channels between lanes
-     - 9.504 um (at most 12 um)
+     - 11.232 um (at most 12 um)
    * - spine
      - 58.32 um high, from y = 62.64 to y = 120.96 um
    * - lane column ``c`` (0 to 3)
-     - x from 94.176c to 94.176c + 84.672 um
+     - x from 94.608c to 94.608c + 83.376 um
    * - north lanes (0, 2, 4, 6)
      - R0, y from 120.96 to 183.6 um
    * - south lanes (1, 3, 5, 7)
      - MX, y from 0 to 62.64 um
    * - lane utilization
-     - 59% planned at the floorplan, 60% at most; 58.1% routed, taps included (run route-d)
+     - 55.9% planned at the floorplan, 60% at most; 55.3% routed, taps included (release-1)
 
 We read the 60% target as the most that the lane's rows may hold, counted as standard cells and taps over the
 row area. Our own check (``checks/utilization.tcl``) holds the planned and the placed figures to it.
@@ -703,15 +747,32 @@ column tap feeds the regional gates of the north and the south lane of its colum
 carry the trunk, because only single minimum-width wires fit between its reserved tracks.
 
 The spine registers hang from a separate branch that leaves the trunk at the midpoint, and the spine's clock
-gates from a second branch beside it. The tree builder makes both branches and the tree below each gate. Each
-group of registers (the ungated ones, or those below one gate) then gets delay buffers ahead of it until its
-mean latency reaches that of the latest group, and the lanes reach the same latency through equal delay
-stages in both arms of the H, so that a spine register and the lane register that it talks to see a similar
-clock. The SRAM clock pins are disconnected before the tree is built, and each SRAM then gets a buffer of its
-own from the spine branch, balanced like a group of registers. Keeping these loads off the column taps leaves
+gates from a second branch beside it. The SRAM clock pins are disconnected before the tree is built, and each
+SRAM then gets a buffer of its own from the register branch. Keeping these loads off the column taps leaves
 each tap with exactly its two gates. The top's clock cells are SLVT. With LVT cells and the gates on the
 register branch, the gated registers reached 630 ps at SS in run route-c, because each gate was clocked at the
 depth of the whole register tree and its own tree came on top.
+
+Most of the spine's registers sit behind its 59 clock gates, in groups of up to 648 registers spread over
+200 um. With one gate for each group and a tree of four levels below it (run route-h), the tree below the gate
+was about 145 ps of every gated register's insertion at SS. It was also clock path that two groups did not
+share, and with the 5% derate of each path it left 2,718 of the 3,024 links between the tap hold's stages
+short of hold once the tree was built, since each stage loads the one before it through no logic. Each gate is therefore cloned by location
+when the placement is done. The gated registers are cut into regions of at most 320 registers, and each gate
+gets a clone for every 32 or fewer of its registers in a region, with the gate's own enable and test enable,
+beside those registers. The clones are the leaves of the gate branch, which the tree builder makes, and the
+clones of one region stand together, so that neighbouring registers of two stages share their clock path down
+to their gates. The scan chains are stitched after the cloning and run through one clone's registers at a
+time. Clones are equal to their gate in every mode, and the sign-off equivalence check proves clock gates as
+enables. A clone drives its registers with no buffer, so its cell and cluster size must keep the clock slew
+within the sign-off limit of 60 ps at TT. Run route-j's clones of ``ICGx3_ASAP7_75t_SL`` with up to 32 registers
+reached 107 ps on up to 46 fF, and this is open (see the hold buffer record of route-j).
+
+Delay that every group below a branch lacks goes ahead of the branch's root, where the groups share it.
+After that, a group of registers (a clone's registers, the ungated ones, an SRAM) gets delay buffers ahead of
+it only if its mean latency is well under that of the latest group (15 ps for the register branch, 40 ps for
+a clone), and the lanes reach the same latency through equal delay stages in both arms of the H, so that a
+spine register and the lane register that it talks to see a similar clock.
 
 The insertion budget at SS, for the clock path from the ``eq_clk`` pin to a lane flop, is:
 
@@ -825,6 +886,12 @@ branch and the small control registers also keep running.
 Both figures come from the same routed netlist at SS. The full-load figure uses the activity of the bench run
 ``workload`` and the idle figure that of the bench run ``idle``. The project's own script forms the ratio from
 the standard cells only, without macro power.
+
+Leakage is most of the idle power, and in release 1.0 81% of it was in SLVT cells, which leak about 4 times as
+much as LVT cells and 60 times as much as RVT cells at SS. The ECO stage of each level therefore swaps every
+SLVT and LVT cell outside the clock network one flavour slower wherever its setup slack at SS allows, with a
+guard of 20 ps at each level, so that flat timing across both levels keeps the 15 ps that the release asks.
+Hold at SS and FF keeps the flow's margin, and every pin keeps its slew and capacitance limits.
 
 Test
 ----
@@ -952,10 +1019,54 @@ synthesis ran as the flow's does, with ``TAPS`` set in the package or in a copy 
      - about 3,600 um2
 
 At the first synthesis ``TAPS`` = 6 came nearest, and as the smallest value allowed it left the lane 10% above
-the plan, so the lane's planned size was corrected to about 26,400 cells. The reworked lane is smaller. With the
-RTL of commit bc4b733, 8 taps come nearer to the plan's 24,000 cells (8% above) than 6 taps do (13% below). The
-design is built with ``TAPS`` = 6. The lane's cells are smaller than the plan assumed, so its area stays below
-the planned 3,600 um2 at either value, and the outline derivation uses the measured area.
+the plan, so the lane's planned size was corrected to about 26,400 cells. The reworked lane is smaller, and the
+plan's sizes are placed cells, so both values were taken through placement with the flow's own settings (the
+lane through detailed placement, and at ``TAPS`` = 8 the top too, on the placed lane's early views, in a scratch
+copy with ``TAPS`` set in the package). The final counts at 8 taps are estimated from those at 6 by the ratio of
+final to placed cells, which is 1.076 for the lane and 1.253 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``TAPS`` = 6
+     - ``TAPS`` = 8
+     - Plan
+   * - lane, synthesized
+     - 20,777
+     - 25,935
+     -
+   * - lane, placed
+     - 20,683
+     - 25,889
+     - 24,000
+   * - lane, final
+     - 22,259
+     - about 27,900
+     -
+   * - top, placed
+     - 40,091
+     - 51,806
+     - 16,000
+   * - bank (eight lanes and the top), placed
+     - 205,555
+     - 258,918
+     - about 208,000
+   * - tap-store macros
+     - 8
+     - 10
+     - 10
+   * - die
+     - 367.2 x 183.6 um
+     - 401.76 x 200.88 um
+     -
+
+By placed cells a lane comes nearer the plan with 8 taps (8% above) than with 6 (14% below), but the bank comes
+nearer with 6 (1% below, against 24% above with 8), because the top grows with ``TAPS`` as well: its tap hold,
+tap feed and sample feed widen with the half-set. The design is built with ``TAPS`` = 6, which keeps the bank at
+its planned size, needs eight tap-store macros instead of ten and a smaller die, and gives the same throughput,
+since throughput does not depend on ``TAPS``. The lane's cells are smaller than the plan assumed, so its area
+stays below the planned 3,600 um2 at either value, and the outline derivation uses the measured area.
 
 The top's planned size is corrected to about 38,800 cells, which is what it synthesizes to (38,835 cells with
 10,929 flops), against the 16,000 that the plan gave it. About two thirds of the top (25,233 cells) is the update

@@ -174,20 +174,24 @@ counter's saturation at 65535, which needs that many visits of one subcarrier. T
 lane bench catches change the lane's output registers while they hold (bit 10 of ``symbol_out`` stuck at 1, and
 ``output_load`` stuck at 1), and the spine never samples them then.
 
-This survivor of the bank's draw is left, because no test at the bank's ports can see it:
+These survivors of the bank's draw are left, because no test at the bank's ports can see them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why the ports cannot see it
+     - Runs
    * - ``lane_busy`` stuck at 1 in the regional gates
      - The lane clocks never stop. The lanes load their output registers only with a visit's results, and the
        spine captures them on the same schedule. It costs clock power while the bank is idle.
-
-A third mutant of this draw, ``gate_enable[2]`` stuck at 1, survived in an earlier run of the same draw and was
-proved equivalent in the last. The proof of such an enable takes about as long as the check allows, so it can
-come back as a survivor.
+     - survives in every run
+   * - ``gate_enable[2]`` stuck at 1 in the regional gates
+     - Lane 2's clock never stops, with the same effect as above for one lane. The sign-off command tries to
+       prove a survivor equivalent, and the proof of this enable takes about as long as the check allows, so a
+       run either proves it equivalent or lists it as a survivor.
+     - survived in an earlier run and in the clean ``make signoff`` of commit 15419eb, proved equivalent in
+       release-1
 
 The specification says that the SRAMs are not enabled and the regional gates stay shut while no subcarrier is
 active. The bench checks the SRAMs through the macro models, which caught the tap store's ``read_enable`` stuck

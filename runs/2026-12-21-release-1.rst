@@ -2,8 +2,7 @@ Release run release-1
 =====================
 
 Release-1 is the run of ``make signoff`` that release 1.0 comes from. It ran in a clone of the repository with an
-empty ``build/`` (a link to an empty folder outside the clone), with ``../shared`` beside it for the lock check,
-at 8 threads a stage and 12 for the top's detailed route.
+empty ``build/``, with the locked limits beside the clone for the lock check, at 8 threads a stage and 12 for the top's detailed route.
 
 The clone was made at commit 4c644ad. ``make lane-abstract`` built the lane while the development build of the
 top (route-h) was still running, and ``make signoff`` then built the top and ran the sign-off. Before the

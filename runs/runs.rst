@@ -307,3 +307,82 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 
      - 
      - 
+   * - place-j1 to place-j5
+     - top synthesis and lane views of route-h, flow of this job (``runs/2026-12-21-spine-floorplan.rst``)
+     - top
+     - global placement (place-j4 and place-j5 through the tree stage)
+     - +1.2 to +38.0 ideal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-j1 to cts-j3
+     - route-h's and place-j's placements with clock gate clones (``runs/2026-12-21-hold-buffers-and-insertion.rst``)
+     - top
+     - clock tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-j
+     - commit a76ccde (the flow of 4329c8e with the leakage ECO's slew check)
+     - lane and top
+     - GDS of both levels, after the ECO
+     - lane +20.1, top +20.0
+     - 0
+     - lane +17.8 (FF); top +8.0 (FF, ``scan_en`` free)
+     - 0
+     - 0
+     - lane 22,154, top 43,920
+     - lane 2,794.4, top 7,444.1
+   * - signoff-lane-j
+     - route-j
+     - lane
+     - full sign-off run, recorded: SIGNOFF PASS (27 passed)
+     - +20.1
+     - 0
+     - +17.8 (FF)
+     - 
+     - 0
+     - 22,154
+     - 2,794.4
+   * - signoff-bank-j
+     - route-j
+     - top
+     - full sign-off run, recorded: every check passed but clocks (clock slew at TT, 107 ps against 60 at 1,502
+       pins) and levels, which ran while the lane's own run had emptied its folder and passed when run again
+     - +20.0 (flat timing +20.0)
+     - 0
+     - +8.0 (FF, functional), +8.2 (FF, shift)
+     - 
+     - 0 (deck)
+     - 43,920
+     - 7,444.1
+   * - route-k
+     - route-j with clones of ``ICGx8DC_ASAP7_75t_SL``
+     - top
+     - clock tree stage, stopped there: 3,287 endpoints under the hold margin and 4,660 hold buffers, against
+       1,433 and 2,494 in route-j
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-l
+     - route-j with clones of ``ICGx5_ASAP7_75t_SL`` for each 24 or fewer registers, in a scratch build
+     - top
+     - GDS, after the ECO; no sign-off run
+     - +20.0
+     - 0
+     - +28.7 (SS), +2.3 (FF, ``scan_en`` free), 8 endpoints left by the ECO
+     - 0
+     - 0 (router)
+     - 43,664
+     - 7,475.2

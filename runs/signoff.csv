@@ -1,30 +1,30 @@
 name,figure,value
 mimo_bank,bench_capacity_mbaud,4500
 mimo_bank,bench_sustained_mbaud,4000
-mimo_bank,cell_area_um2,7998.49
+mimo_bank,cell_area_um2,7444.11
 mimo_bank,core_area_um2,67219.6
 mimo_bank,die_area_um2,67417.9
 mimo_bank,excepted_endpoints,11093
 mimo_bank,exceptions,13
-mimo_bank,hold_slack_ns,-0.001856
+mimo_bank,hold_slack_ns,0.008009
 mimo_bank,max_delays_ns,0.8888
 mimo_bank,period_ns,0.8888
-mimo_bank,power_mw,207.195
-mimo_bank,setup_slack_ns,0.012181
+mimo_bank,power_mw,113.407
+mimo_bank,setup_slack_ns,0.020004
 mimo_bank,synth_cells,38835
-mimo_bank,timed_endpoints,39161
-mimo_bank,wire_length_um,618515
+mimo_bank,timed_endpoints,40289
+mimo_bank,wire_length_um,613855
 mimo_lane,bench_capacity_mbaud,4500
 mimo_lane,bench_sustained_mbaud,4000
-mimo_lane,cell_area_um2,2805.08
+mimo_lane,cell_area_um2,2794.43
 mimo_lane,core_area_um2,5110.12
 mimo_lane,die_area_um2,5222.67
 mimo_lane,excepted_endpoints,0
 mimo_lane,exceptions,2
-mimo_lane,hold_slack_ns,0.013817
+mimo_lane,hold_slack_ns,0.017801
 mimo_lane,period_ns,0.8888
-mimo_lane,power_mw,10.782
-mimo_lane,setup_slack_ns,0.038978
+mimo_lane,power_mw,9.40188
+mimo_lane,setup_slack_ns,0.020075
 mimo_lane,synth_cells,20777
 mimo_lane,timed_endpoints,4516
-mimo_lane,wire_length_um,94848.3
+mimo_lane,wire_length_um,94908.7
