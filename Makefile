@@ -266,12 +266,13 @@ check-ir-split:
 	LANE_SIGNOFF=$(SIGNOFF)/mimo_lane checks/tests/ir_split_fails.sh $(CHECKS)/ir_split_fails
 
 # Full sign-off of both levels (hours; outside CI)
-# Every part runs even when an earlier one fails, and the target fails at the
-# end if any did.
+# Each level's sign-off run applies the release bars, under which an open
+# item fails, and writes its figures to runs/signoff.csv. Every part runs
+# even when an earlier one fails, and the target fails at the end if any did.
 signoff: clock-report
 	status=0; \
-	signoff run signoff/mimo_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/mimo_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mimo_lane.toml --release --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mimo_bank.toml --release --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) power-breakdown CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -38,6 +38,7 @@ if {$level eq "mimo_bank"} {
   unset_disable_timing $branch_cells
   delete_clock [get_clocks trunk]
   read_constraints
+  add_macro_hold_margin
 }
 
 # Repair on the routes

@@ -10,13 +10,19 @@ set block [ord::get_db_block]
 # path that the two ends did not share, and its 5% derate left most of
 # 4,300 links short of hold (route-h). The spine's gated registers are
 # therefore cut by location into regions of at most 320, and each gate gets
-# a clone for every 32 or fewer of its registers in a region, beside them
+# a clone for every 24 or fewer of its registers in a region, beside them
 # and with the gate's own enables. The clones are the leaves of the gate branch's tree,
 # and the clones of one region stand together, so registers of two stages
 # share the tree down to their gates.
+# A clone drives its registers with no buffer. ICGx3 on 32 registers (up to
+# 46 fF) gave 107 ps of clock slew at TT (route-j) against sign-off's 60;
+# ICGx5, whose clock pin loads the gate branch as little as ICGx3's, on 24
+# or fewer left one pin over, on the register branch (route-l). ICGx8DC
+# loads the branch 2.7 times as much, and its tree took 4,660 hold buffers
+# (route-k).
 set region_size 320
-set clone_size 32
-set clone_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set clone_size 24
+set clone_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 proc clusters_of {flops size} {
   if {[llength $flops] <= $size} {
     return [list $flops]

@@ -398,6 +398,79 @@ foreach item $sram_pins {
 }
 global_connect
 
+# Clock slew at TT
+# Sign-off holds the clock slew at every register to 60 ps at TT, and the
+# flow times SS and FF only. Route-l left one register pin of the register
+# branch at 66.4 ps at TT. The SLVT buffers' Liberty gives 1.41 times
+# the TT transition at SS, so a net whose slowest sink sees more than
+# 70 ps at SS on the placement's estimate (about 50 ps at TT) gets its
+# driver one size up, until it is under or the ladder ends. The trunk, the
+# regional gates, which the H balances, and the fixed branch roots keep
+# their cells.
+set slew_limit_ss 70.0
+set slew_ladders {
+  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+}
+proc next_size {master} {
+  foreach ladder $::slew_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      return [lindex $ladder $index+1]
+    }
+  }
+  return ""
+}
+proc clock_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clock_(trunk|arm|tap)_} $name] || [string match *u_lane_gates/g_lane*.u_gate/u_cell $name]} continue
+    # Cells fixed on their place (the branch roots) would overlap a neighbour
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+    if {[string match ICG* $master]} {
+      lappend drivers [list $inst GCLK]
+    } elseif {[string match BUF* $master] && [regexp {^(clkbuf_|clock_)} $name]} {
+      lappend drivers [list $inst Y]
+    }
+  }
+  return $drivers
+}
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upsized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set swaps {}
+  set left 0
+  foreach item [clock_drivers] {
+    lassign $item inst pin
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [worst_sink_slew $net] <= $slew_limit_ss} continue
+    set next [next_size [[$inst getMaster] getName]]
+    if {$next eq ""} {
+      incr left
+    } else {
+      lappend swaps $inst $next
+    }
+  }
+  if {![llength $swaps]} break
+  foreach {inst next} $swaps {
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr upsized
+  }
+  estimate_parasitics -placement
+}
+puts "Clock drivers upsized for slew: $upsized, nets still over $slew_limit_ss ps at SS at the ladder's end: $left"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
