@@ -207,7 +207,11 @@ CHECK_DBS := LANE_DB=$(LANE)/$(CHECK_STAGE).odb BANK_DB=$(BANK)/$(CHECK_STAGE).o
 
 .PHONY: checks check-utilization check-slvt check-idle-power check-scan check-flat-timing check-ir-split
 
-checks: check-utilization check-slvt check-idle-power check-scan check-flat-timing check-ir-split
+# The checks on the layout alone, and the IR split, which reads both levels'
+# sign-off runs
+LAYOUT_CHECKS := check-utilization check-slvt check-idle-power check-scan check-flat-timing
+
+checks: $(LAYOUT_CHECKS) check-ir-split
 
 check-utilization: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(CHECK_DBS) openroad -no_init -exit checks/utilization.tcl
@@ -267,14 +271,27 @@ check-ir-split:
 
 # Full sign-off of both levels (hours; outside CI)
 # Each level's sign-off run applies the release bars, under which an open
-# item fails, and writes its figures to runs/signoff.csv. Every part runs
-# even when an earlier one fails, and the target fails at the end if any did.
-signoff: clock-report
+# item fails, and writes its figures to runs/signoff.csv; its output goes to
+# build/signoff/LEVEL.log, printed when it ends. The lane's run goes beside
+# the top's stages, which don't read it, and ends before the top's starts,
+# since the top's run reads the lane's results. The checks on the layout and
+# the power breakdown go beside the top's run, and the IR split, which
+# reads both runs, comes last. Every part runs even when an earlier one
+# fails, and the target fails at the end if any did.
+signoff:
+	mkdir -p $(SIGNOFF)
 	status=0; \
-	signoff run signoff/mimo_lane.toml --release --record -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/mimo_bank.toml --release --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) lane-final || status=1; \
+	signoff run signoff/mimo_lane.toml --release --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) clock-report || status=1; \
+	wait $$lane || status=1; \
+	cat $(SIGNOFF)/mimo_lane.log; \
+	signoff run signoff/mimo_bank.toml --release --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) -k $(LAYOUT_CHECKS) CHECK_STAGE=final || status=1; \
 	$(MAKE) power-breakdown CHECK_STAGE=final || status=1; \
+	wait $$bank || status=1; \
+	cat $(SIGNOFF)/mimo_bank.log; \
+	$(MAKE) check-ir-split || status=1; \
 	exit $$status
 
 clean:

@@ -402,11 +402,11 @@ global_connect
 # Sign-off holds the clock slew at every register to 60 ps at TT, and the
 # flow times SS and FF only. Route-l left one register pin of the register
 # branch at 66.4 ps at TT. The SLVT buffers' Liberty gives 1.41 times
-# the TT transition at SS, so a net whose slowest sink sees more than
-# 70 ps at SS on the placement's estimate (about 50 ps at TT) gets its
-# driver one size up, until it is under or the ladder ends. The trunk, the
-# regional gates, which the H balances, and the fixed branch roots keep
-# their cells.
+# the TT transition at SS, so a net whose slowest register or macro sees
+# more than 70 ps at SS on the placement's estimate (about 50 ps at TT)
+# gets its driver one size up, until it is under or the ladder ends, or a
+# repeater where the wire is the cause (below). The trunk, the regional
+# gates, which the H balances, and the fixed branch roots keep their cells.
 set slew_limit_ss 70.0
 set slew_ladders {
   {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -437,24 +437,47 @@ proc clock_drivers {} {
   }
   return $drivers
 }
-proc worst_sink_slew {net} {
-  set worst 0.0
+# Sign-off holds the registers' clock pins to the limit, and the macros'
+# are held here as well. A buffer's or a gate's clock input is not held:
+# route-l's tree had 31 such inputs over the estimate's limit, and
+# repeaters there would only move the tree's balance.
+proc slow_sinks {net limit} {
+  set slow {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} continue
+    if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} {
+      lappend slow $iterm
+    }
   }
-  return $worst
+  return $slow
 }
+# Where the driver's own output is fast and a sink is still slow, the wire
+# to that sink is long, and a larger driver would not help: route-l's
+# register branch pin stood on a leaf whose other registers saw 21 ps. Such
+# a sink gets a repeater halfway along its wire.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set upsized 0
+set repeaters 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set swaps {}
+  set far {}
   set left 0
   foreach item [clock_drivers] {
     lassign $item inst pin
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [worst_sink_slew $net] <= $slew_limit_ss} continue
+    set output [$inst findITerm $pin]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set slow [slow_sinks $net $slew_limit_ss]
+    if {![llength $slow]} continue
+    if {[get_property [get_pins [$output getName]] slew_max] < 0.6 * $slew_limit_ss} {
+      foreach iterm $slow {
+        lappend far $output $iterm
+      }
+      continue
+    }
     set next [next_size [[$inst getMaster] getName]]
     if {$next eq ""} {
       incr left
@@ -462,14 +485,29 @@ for {set pass 0} {$pass < 4} {incr pass} {
       lappend swaps $inst $next
     }
   }
-  if {![llength $swaps]} break
+  if {![llength $swaps] && ![llength $far]} break
   foreach {inst next} $swaps {
     $inst swapMaster [[ord::get_db] findMaster $next]
     incr upsized
   }
+  foreach {output iterm} $far {
+    lassign [$output getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set name clock_slew_[incr repeaters]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+    set repeated [odb::dbNet_create $block ${name}_net]
+    $repeated setSigType CLOCK
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $repeated
+    move_load $iterm $repeated
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s ahead of %s, %.1f um from its driver" $name [$iterm getName] \
+      [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+  }
   estimate_parasitics -placement
 }
-puts "Clock drivers upsized for slew: $upsized, nets still over $slew_limit_ss ps at SS at the ladder's end: $left"
+puts "Clock drivers upsized for slew: $upsized, repeaters: $repeaters, nets still over $slew_limit_ss ps at SS at the ladder's end: $left"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
