@@ -270,9 +270,10 @@ check-ir-split:
 	LANE_SIGNOFF=$(SIGNOFF)/mimo_lane checks/tests/ir_split_fails.sh $(CHECKS)/ir_split_fails
 
 # Full sign-off of both levels (hours; outside CI)
-# Each level's sign-off run applies the release bars, under which an open
-# item fails, and writes its figures to runs/signoff.csv; its output goes to
-# build/signoff/LEVEL.log, printed when it ends. The lane's run goes beside
+# Each level's sign-off run writes its figures to runs/signoff.csv, and its
+# output goes to build/signoff/LEVEL.log, printed when it ends. The release
+# bars (signoff run --release) compare the figures with that record, so a
+# release run follows these runs, and is not part of them. The lane's run goes beside
 # the top's stages, which don't read it, and ends before the top's starts,
 # since the top's run reads the lane's results. The checks on the layout and
 # the power breakdown go beside the top's run, and the IR split, which
@@ -282,11 +283,11 @@ signoff:
 	mkdir -p $(SIGNOFF)
 	status=0; \
 	$(MAKE) lane-final || status=1; \
-	signoff run signoff/mimo_lane.toml --release --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/mimo_lane.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) clock-report || status=1; \
 	wait $$lane || status=1; \
 	cat $(SIGNOFF)/mimo_lane.log; \
-	signoff run signoff/mimo_bank.toml --release --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_bank.log 2>&1 & bank=$$!; \
+	signoff run signoff/mimo_bank.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF)/mimo_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) -k $(LAYOUT_CHECKS) CHECK_STAGE=final || status=1; \
 	$(MAKE) power-breakdown CHECK_STAGE=final || status=1; \
 	wait $$bank || status=1; \
