@@ -35,7 +35,9 @@ fi
 
 # runs, both at once
 # The timing reader can't parse a negative bit index, which synthesis leaves on a few nets (visit_at[-1]), so
-# those names are rewritten. They then match no net and stay unannotated.
+# those names are rewritten. They then match no net and stay unannotated. The simulator also names an unnamed
+# primitive of a cell model '$unnamedudp1' (once, inside one clock gate of run route-o), which the reader can't
+# parse either; such a block is the simulator's own and no instance of the netlist, so it is left out.
 for run in workload idle; do
   "$work/obj/Vpower_trace" "+test=$run" "+activity=$work/$run.raw.saif" > "$work/$run.log" 2>&1 &
 done
@@ -46,7 +48,10 @@ for run in workload idle; do
     echo "MISS bench run $run fails on the netlist, see $work/$run.log"
     exit 1
   fi
-  sed 's/\[-\([0-9][0-9]*\)\]/_minus_\1/g' "$work/$run.raw.saif" > "$work/$run.saif"
+  sed 's/\[-\([0-9][0-9]*\)\]/_minus_\1/g' "$work/$run.raw.saif" | awk '
+    skip { depth += gsub(/\(/, "(") - gsub(/\)/, ")"); if (depth <= 0) skip = 0; next }
+    /^[ \t]*\(INSTANCE \$/ { skip = 1; depth = gsub(/\(/, "(") - gsub(/\)/, ")"); if (depth <= 0) skip = 0; next }
+    { print }' > "$work/$run.saif"
   rm "$work/$run.raw.saif"
   echo "$run: $(grep -m 1 '^run ' "$work/$run.log")"
 done

@@ -52,7 +52,10 @@ estimate_parasitics -global_routing
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 if {$level eq "mimo_bank"} {
-  repair_design -slew_margin 20
+  # A wire of 150 um or more gets a buffer: in route-o a BUFx2 of the
+  # sample feed drove 209 um to lane 7's pin, and sign-off's extraction
+  # read 328.7 ps of slew at SS against 320 after the ECO had made it SLVT.
+  repair_design -slew_margin 20 -max_wire_length 150
   repair_timing -setup -setup_margin 60 -repair_tns 100
 } else {
   repair_design
@@ -65,6 +68,20 @@ if {$level eq "mimo_bank"} {
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
   puts "Hold repair stopped: $message"
+}
+# Clock slew at TT on the global routes
+# The top's tree stage holds its clock drivers to the slew limit on the
+# placement's estimate, which read 35.7 ps at TT for one clone's register
+# whose extracted routes gave 61.6 ps (route-o); the global routes' estimate
+# gave 61.5 ps at TT and 72.0 ps at SS: on such a net the wire sets most of
+# the slew, and SS reads only 1.17 times TT. So the drivers are judged again
+# here, at SS, where 66 ps is about 56 ps at TT on those nets, and each over
+# it goes one size up before legalization.
+if {$level eq "mimo_bank"} {
+  source $flow_dir/mimo_bank/clock_slew.tcl
+  estimate_parasitics -global_routing
+  set upsized [upsize_slow_clock_drivers 66.0]
+  puts "Clock drivers upsized for slew on the global routes: [llength $upsized] [join $upsized { }]"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.repair.congestion.rpt

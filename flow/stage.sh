@@ -17,14 +17,19 @@ final_source() {
 }
 
 shared="flow/common.tcl flow/geometry.tcl flow/report.tcl constraints/$level.func.sdc"
+# The top's clock slew procedures, which its tree and global route stages read
+clock_slew=""
+if [ "$level" = mimo_bank ]; then
+  clock_slew=flow/mimo_bank/clock_slew.tcl
+fi
 case $stage in
   floorplan) inputs="$build_dir/synth.v flow/$level/floorplan.tcl"; output=floorplan.odb ;;
   pdn) inputs="$build_dir/floorplan.odb flow/$level/pdn.tcl"; output=pdn.odb ;;
   scan) inputs="$build_dir/pdn.odb flow/scan.tcl"; output=scan.odb ;;
   gplace) inputs="$build_dir/scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/$level/chains.tcl"; output=gplace.odb ;;
   dplace) inputs="$build_dir/gplace.odb flow/detail_place.tcl"; output=dplace.odb ;;
-  cts) inputs="$build_dir/dplace.odb flow/$level/cts.tcl flow/repair.tcl"; output=cts.odb ;;
-  groute) inputs="$build_dir/cts.odb flow/global_route.tcl flow/repair.tcl"; output=groute.odb ;;
+  cts) inputs="$build_dir/dplace.odb flow/$level/cts.tcl flow/repair.tcl $clock_slew"; output=cts.odb ;;
+  groute) inputs="$build_dir/cts.odb flow/global_route.tcl flow/repair.tcl $clock_slew"; output=groute.odb ;;
   droute) inputs="$build_dir/groute.odb flow/detail_route.tcl"; output=droute.odb ;;
   eco) inputs="$build_dir/droute.odb flow/eco.tcl flow/extract.tcl flow/repair.tcl flow/recover_leakage.tcl"; output=eco.odb ;;
   final) inputs="$build_dir/$(final_source $level).odb flow/final.tcl"; output=final.gds ;;

@@ -403,64 +403,77 @@ global_connect
 # flow times SS and FF only. Route-l left one register pin of the register
 # branch at 66.4 ps at TT. The SLVT buffers' Liberty gives 1.41 times
 # the TT transition at SS, so a net whose slowest register or macro sees
-# more than 70 ps at SS on the placement's estimate (about 50 ps at TT)
+# more than 60 ps at SS on the placement's estimate (about 43 ps at TT)
 # gets its driver one size up, until it is under or the ladder ends, or a
-# repeater where the wire is the cause (below). The trunk, the regional
-# gates, which the H balances, and the fixed branch roots keep their cells.
-set slew_limit_ss 70.0
-set slew_ladders {
-  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
-}
-proc next_size {master} {
-  foreach ladder $::slew_ladders {
-    set index [lsearch -exact $ladder $master]
-    if {$index >= 0 && $index + 1 < [llength $ladder]} {
-      return [lindex $ladder $index+1]
-    }
-  }
-  return ""
-}
-proc clock_drivers {} {
-  set drivers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^clock_(trunk|arm|tap)_} $name] || [string match *u_lane_gates/g_lane*.u_gate/u_cell $name]} continue
-    # Cells fixed on their place (the branch roots) would overlap a neighbour
-    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
-    if {[string match ICG* $master]} {
-      lappend drivers [list $inst GCLK]
-    } elseif {[string match BUF* $master] && [regexp {^(clkbuf_|clock_)} $name]} {
-      lappend drivers [list $inst Y]
-    }
-  }
-  return $drivers
-}
-# Sign-off holds the registers' clock pins to the limit, and the macros'
-# are held here as well. A buffer's or a gate's clock input is not held:
-# route-l's tree had 31 such inputs over the estimate's limit, and
-# repeaters there would only move the tree's balance.
-proc slow_sinks {net limit} {
-  set slow {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} continue
-    if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} {
-      lappend slow $iterm
-    }
-  }
-  return $slow
-}
+# repeater where the wire is the cause (below). A clone of ICGx5 that is
+# still over takes ICGx6p67DC, whose clock pin is 2.7 times as heavy, which
+# only a few clones need. The trunk, the regional gates, which the H
+# balances, and the fixed branch roots keep their cells. The placement's
+# estimate can read far under the routes: in route-o one clone's register
+# read 35.7 ps at TT here and 61.6 ps on the extracted routes, and 61.5 ps on
+# the global routes' estimate, so the global route stage judges the clock
+# drivers once more (flow/global_route.tcl).
+set slew_limit_ss 60.0
+source $flow_dir/mimo_bank/clock_slew.tcl
 # Where the driver's own output is fast and a sink is still slow, the wire
 # to that sink is long, and a larger driver would not help: route-l's
 # register branch pin stood on a leaf whose other registers saw 21 ps. Such
-# a sink gets a repeater halfway along its wire.
+# a register moves to the nearest net of the ungated clock with a pin (its
+# buffer's or a sink's) at less than half the distance: a leaf of its own
+# tree, or, for a register of the spine's register branch, a net of the
+# gate branch, which carries the same ungated clock to the clones' clock
+# pins. Otherwise (a gated register, a macro, or no nearer pin) it gets
+# a repeater halfway along its wire. A repeater adds its delay to that one
+# sink: in route-o the register above, 92.7 um from its buffer among the
+# clones with no register-branch buffer within 45 um, was then clocked at
+# 492.4 ps at SS, 30 ps after any other, and the skew across the block was
+# 113.4 ps. The gate branch's nets there reach the clones at 403 to 433 ps.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    # The tree builder's buffers, repair's and the repeaters lead up to a
+    # branch root, which stands fixed, or to a gate or clock mux
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] ||
+        [$driver getPlacementStatus] in {FIRM LOCKED}} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+# Every net of a tree below its root, through its buffers
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+proc distance_between {a b} {
+  lassign [$a getAvgXY] found x0 y0
+  lassign [$b getAvgXY] found x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set upsized 0
 set repeaters 0
+set moved_far 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set swaps {}
   set far {}
@@ -491,6 +504,43 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr upsized
   }
   foreach {output iterm} $far {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set here [distance_between $output $iterm]
+      set best ""
+      set best_distance $here
+      set root [tree_root [$output getNet]]
+      if {[$root getName] in {clock_spine_net clock_gates_net}} {
+        set candidates [concat [tree_nets [$block findNet clock_spine_net]] [tree_nets [$block findNet clock_gates_net]]]
+      } else {
+        set candidates [leaf_nets $root]
+      }
+      foreach leaf $candidates {
+        if {[$leaf getName] eq [[$output getNet] getName]} continue
+        set built 0
+        foreach driver [$leaf getITerms] {
+          if {[$driver isOutputSignal] && [string match clkbuf_* [[$driver getInst] getName]]} {
+            set built 1
+          }
+        }
+        if {!$built} continue
+        # The new wire joins the net at its nearest pin, a sink's or the
+        # buffer's
+        foreach driver [$leaf getITerms] {
+          set distance [distance_between $driver $iterm]
+          if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne "" && $best_distance < 0.5 * $here} {
+        move_load $iterm $best
+        incr moved_far
+        puts [format "%s moved to %s, %.1f um from its nearest pin (was %.1f from its buffer)" [$iterm getName] [$best getName] \
+          [ord::dbu_to_microns $best_distance] [ord::dbu_to_microns $here]]
+        continue
+      }
+    }
     lassign [$output getAvgXY] found x0 y0
     lassign [$iterm getAvgXY] found x1 y1
     set name clock_slew_[incr repeaters]
@@ -507,7 +557,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   estimate_parasitics -placement
 }
-puts "Clock drivers upsized for slew: $upsized, repeaters: $repeaters, nets still over $slew_limit_ss ps at SS at the ladder's end: $left"
+puts "Clock drivers upsized for slew: $upsized, far registers moved to a nearer leaf: $moved_far, repeaters: $repeaters, nets still over $slew_limit_ss ps at SS at the ladder's end: $left"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
