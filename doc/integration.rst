@@ -10,8 +10,8 @@ banks' sample buses. What the ports carry, and in what order, is in the specific
 Here we give what the chip needs to place, supply, clock and time the block.
 
 The figures below are those of release 1.0. Release 1.1, which is in work, keeps the block's outline, pins and
-budgets, and changes the clock, power and drop figures (the README gives those of its development run
-route-j).
+budgets, and changes the clock, power and drop figures (the README gives those of its run route-o, which is not
+signed off at the top).
 
 Outline and pins
 ----------------

@@ -759,14 +759,38 @@ was about 145 ps of every gated register's insertion at SS. It was also clock pa
 share, and with the 5% derate of each path it left 2,718 of the 3,024 links between the tap hold's stages
 short of hold once the tree was built, since each stage loads the one before it through no logic. Each gate is therefore cloned by location
 when the placement is done. The gated registers are cut into regions of at most 320 registers, and each gate
-gets a clone for every 32 or fewer of its registers in a region, with the gate's own enable and test enable,
+gets a clone for every 24 or fewer of its registers in a region, with the gate's own enable and test enable,
 beside those registers. The clones are the leaves of the gate branch, which the tree builder makes, and the
 clones of one region stand together, so that neighbouring registers of two stages share their clock path down
 to their gates. The scan chains are stitched after the cloning and run through one clone's registers at a
 time. Clones are equal to their gate in every mode, and the sign-off equivalence check proves clock gates as
 enables. A clone drives its registers with no buffer, so its cell and cluster size must keep the clock slew
 within the sign-off limit of 60 ps at TT. Run route-j's clones of ``ICGx3_ASAP7_75t_SL`` with up to 32 registers
-reached 107 ps on up to 46 fF, and this is open (see the hold buffer record of route-j).
+reached 107 ps on up to 46 fF. The clones are therefore ``ICGx5_ASAP7_75t_SL``, whose clock pin loads the gate
+branch no more than ``ICGx3``'s (2.2 fF), for 24 or fewer registers each; ``ICGx8DC`` would drive 32 but loads the
+branch 2.7 times as much, and its tree needed 4,660 hold buffers (run route-k).
+
+The flow times SS and FF only, so the tree stage holds the clock slew at TT through SS: the SLVT buffers' Liberty
+gives 1.41 times the TT transition at SS, and a register or macro clock pin that sees more than 60 ps at SS on
+the placement's estimate (about 43 ps at TT) is mended. Where its driver's own output is slow, the driver goes
+one size up (a clone of ``ICGx5`` to ``ICGx6p67DC``); where the driver is fast and only the wire is long, a
+register moves to the nearest net of the ungated clock that has a pin at less than half the distance, and
+otherwise gets a repeater halfway along the wire. Buffer and gate inputs inside the tree are not held, since
+repeaters there would move the tree's balance. In run route-m one register of the lane gates stood 92.7 um from
+its leaf buffer, among the clones, and saw 64 ps at TT while the buffer's other registers saw 21 ps. A repeater
+took its slew under the limit but clocked it 30 ps after any other register, and the skew across the block rose
+to 113.4 ps (route-o); on a net of the gate branch, 1.8 um away, it is clocked with the clones beside it. The
+placement's estimate can read far under the routes (35.7 ps at TT for one clone's register whose routes gave
+61.6 ps in route-o, where the global routes' estimate gave 61.5 ps), so the global route stage judges the clock
+drivers once more on the global routes, at 66 ps at SS (such a wire-bound net reads 1.17 times its TT slew at
+SS), before its legalization. Long data wires are buffered
+there too (150 um at most): a ``BUFx2`` of the sample feed drove 209 um to lane 7 and missed the 320 ps slew limit
+at SS by 9 ps in route-o.
+
+Hold into the tap-store macros needs a margin of its own: in run route-l the extracted routes left eight of their
+write pins at +2.3 ps at FF after the ECO, on paths with no cell left to slow. In the flow's repair sessions the
+tap-store macros' clock pins therefore carry 10 ps more hold uncertainty than ``eq_clk``'s 8 ps. The constraints
+and sign-off keep the clock's own uncertainty.
 
 Delay that every group below a branch lacks goes ahead of the branch's root, where the groups share it.
 After that, a group of registers (a clone's registers, the ungated ones, an SRAM) gets delay buffers ahead of

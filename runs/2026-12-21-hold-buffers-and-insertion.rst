@@ -199,3 +199,153 @@ parasitics; on route-j it gave 1,503 pins and 106.6 ps against sign-off's 1,502 
 clones' slew, but its hold at FF after the ECO stage is +2.3 ps, under the flow's margin of 8 ps and the
 release's 5 ps, so it is not taken into the flow. Route-l had no sign-off run. The next step is route-l with the
 hold left by the ECO mended and the one register-branch pin's slew repaired.
+
+Clock slew and macro hold: route-m and route-n
+----------------------------------------------
+
+The build folder of route-j to route-l was lost with the machine, so each of these runs is a ``make signoff``
+in a clean clone with an empty ``build/``. Two fixes went into the flow with route-l's clones (commit 207fcb1,
+run route-m):
+
+* The tree stage judges every clock driver's register and macro sinks at SS on the placement's estimate. The SLVT
+  buffers' Liberty gives 1.41 times the TT transition at SS, so a sink over 70 ps at SS (about 50 ps at TT) has its
+  driver taken one size up (``BUFx2`` to ``BUFx24``, ``ICGx3`` to ``ICGx5``), the trunk, the regional gates and the
+  fixed branch roots excepted.
+* In the flow's repair sessions (tree stage and global route), the tap-store macros' ``wclk`` and ``rclk`` pins take
+  18 ps of hold uncertainty in place of ``eq_clk``'s 8 ps, with its 27 ps for setup, so that their write pins keep
+  10 ps more than the other endpoints through the change to extracted parasitics. A pin's uncertainty replaces
+  the clock's in OpenSTA, which a three-cell case in ``sta`` showed before the change (27 ps of setup uncertainty
+  vanished when only the pin's hold value was set). Sign-off reads the constraints alone.
+
+Route-n took clones of ``ICGx3_ASAP7_75t_SL`` for each 16 or fewer registers with the same fixes (commit 207fcb1
+with two lines of ``flow/mimo_bank/chains.tcl`` changed, in a commit that is not on ``main``). Both ran side by side through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-m (``ICGx5``, 24)
+     - route-n (``ICGx3``, 16)
+   * - clones
+     - 661
+     - 898
+   * - clock drivers upsized at the tree stage
+     - 11
+     - 15
+   * - register clock pins over 60 ps at TT on the tree's estimate (own script), worst
+     - 1, 64.0 ps (``u_lane_gates/lane_reset_n[4]``)
+     - 1, 64.0 ps (same register)
+   * - hold buffers at the tree stage / at global route
+     - 2,477 / 89
+     - 2,661 / 135
+   * - cells after the tree stage
+     - 43,752
+     - 44,261
+   * - setup at SS / hold at FF after global route (the stage's own timing)
+     - +54.6 / +7.9 ps
+     - +60.1 / +7.4 ps
+
+Upsizing did not mend the one register: it stands 92.7 um from its leaf buffer, whose other registers see 21 ps,
+so the wire sets its slew and a larger driver changes nothing. The tree stage now gives such a sink, whose driver's
+own output is under 60% of the limit, a repeater (``BUFx4_ASAP7_75t_SL``) halfway along its wire, and judges only
+register and macro clock pins: a first try that judged every sink put 31 more repeaters ahead of the tree's own
+buffers, whose inputs sign-off does not hold. On route-m's placement, the tree stage of commit ac75b39 put three
+repeaters (that register and the ``wclk`` pins of two staging macros) and upsized three drivers, and the worst
+register clock pin was 46.7 ps at TT on the estimate. Route-m and route-n were stopped (route-m in detailed
+routing) to give the machine to the release run of commit ac75b39, release-2, which takes route-m's structure:
+its clones had fewer cells and hold buffers and more setup slack than route-n's, with like hold.
+
+Route-o: the release run that stopped at its own checks
+--------------------------------------------------------
+
+Route-o is ``make signoff`` of commit ac75b39 in a clean clone with an empty ``build/``. Its lane is bit-identical to
+route-j's (same ``final.odb``). Its sign-off steps were refused at once (``signoff`` does not take ``--release``
+with ``--record``, since a release compares its figures with the record), so the sign-off runs were made by hand
+in the same checkout: signoff-lane-o (``--record``) and a release run of the lane passed (27 and 28 checks), and
+signoff-bank-o (``--record``) ran every check. The release run release-2 (``make signoff`` of commit dd795a7, which
+drops ``--release`` from the target) was started beside it and stopped at the top's tree stage once route-o's
+clock report had failed; its lane was bit-identical to route-o's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-j
+     - route-o
+   * - top cells / standard-cell area
+     - 43,920 / 7,444.1 um2
+     - 43,916 / 7,494.0 um2
+   * - hold buffers (tree stage + global route)
+     - 2,685
+     - 2,542 (2,460 + 82)
+   * - clock drivers upsized / repeaters at the tree stage
+     - none
+     - 3 / 3
+   * - hold at FF before / after the ECO stage (the stage's own timing, ``scan_en`` free)
+     - -1.0 / +8.0 ps
+     - +3.8 / +10.8 ps
+   * - SLVT share of the top before / after leakage recovery
+     - (not kept)
+     - 21.1% / 4.3%
+   * - setup at SS (sign-off), hold at FF functional / shift (flat timing)
+     - +20.0 ps, +8.0 / +13.4 ps
+     - +20.0 ps, +10.8 / +14.2 ps
+   * - ``eq_clk`` insertion at SS / FF (clock report)
+     - 485.0 / 319.7 ps
+     - 492.4 / 319.3 ps
+   * - skew across the block at SS / FF
+     - 97.0 / 73.0 ps
+     - **113.4** / 80.8 ps (limit 100)
+   * - register clock pins over 60 ps at TT (sign-off)
+     - 1,502, worst 106.6 ps
+     - 2, worst 61.6 ps
+   * - pins over the 320 ps slew limit at SS (sign-off)
+     - 0
+     - 1, 328.7 ps
+   * - full-load standard-cell power, idle share (``checks/idle_power.tcl``)
+     - 106.37 mW, 8.39%
+     - 107.24 mW, 8.86% (9.50 mW)
+
+Signoff-bank-o failed three items and route-o's own clock report one:
+
+* ``clocks``: two registers of one clone (``g_history[6]`` of the sample feed, 17 registers within 29 um of an
+  ``ICGx5``) at 61.6 ps at TT. The tree stage's placement estimate gave that pin 35.7 ps; the global routes'
+  estimate (``estimate_parasitics -global_routing`` on ``groute.odb``) gave 61.5 ps, and 15 register pins over
+  55 ps.
+* ``electrical``: ``place6016``, a ``BUFx2`` of the sample feed that placement had inserted, drives 209 um to lane 7's
+  ``smp_x[26]`` pin; the ECO had swapped it to SLVT for slew, and sign-off's extraction still read 328.7 ps at SS in
+  both modes against 320.
+* Clock report: the skew across the block at SS was 113.4 ps, from the repeater's register
+  (``u_lane_gates/lane_reset_n[4]``, 492.4 ps, 30 ps after the next latest register at 462.4 ps) to the earliest
+  register of the tap store's read address (379.0 ps). Without that one register the skew would have been 83.4 ps.
+* The idle power check failed to read its own activity files: the simulator named one unnamed primitive of a
+  clock gate's cell model ``$unnamedudp1``, which the timing reader can't parse. ``checks/idle_activity.sh`` now
+  leaves such blocks out (they are the simulator's own and no instance of the netlist); on route-o's activity
+  files the check then passed (8.86%) and the power breakdown matched it within 0.005%.
+
+Fixes, in the flow after commit dd795a7:
+
+* A far register on a fast driver moves to the nearest net of the ungated clock with a pin at less than half
+  the distance (for the register branch, the gate branch's nets too) before a repeater is tried. Route-o's
+  register moved to a gate-branch net 1.8 um away.
+* The tree stage judges at 60 ps at SS in place of 70, and a clone of ``ICGx5`` may go to ``ICGx6p67DC``.
+* The global route stage judges the clock drivers again on the global routes' estimate, at 66 ps at SS (the pin
+  above read 72.0 ps at SS there, 1.17 times its TT figure, since its wire sets most of the slew), and upsizes them
+  before its legalization; the procedures are shared with the tree stage
+  (``flow/mimo_bank/clock_slew.tcl``). Moving them there left the tree stage's database bit-identical.
+* The global route stage's design repair buffers every wire of 150 um or more at the top.
+
+Route-p runs the first, second and fourth fix from route-o's placement in the development build (its global route
+stage ran before the third was written). Its tree stage moved route-o's far register to the gate-branch net and
+put repeaters only ahead of two staging macros' ``wclk`` pins; it upsized eight drivers and inserted 2,458 hold
+buffers. Result: it reached detailed routing when this record was written, and was stopped there at the end of the session, so it has no routed or signed-off figures. On the tree stage's estimate its latest ``eq_clk`` register is at 482.5 ps at SS against route-o's 509.2 ps (route-o's far register, now on the gate-branch net, is no longer the latest), and at its global route ``place6016`` drives a wire buffer 19.4 um away in place of route-o's 209 um wire.
+
+Route-q is the global route stage of ``main`` on route-p's tree database, in a scratch folder, to see the third fix:
+it upsized six clones to ``ICGx6p67DC`` (``clone_123`` of route-o's two failing registers among them), and on the
+global routes' estimate the worst register clock pin then read 49.9 ps at TT, with none over 55 ps (route-o's
+global route: 61.5 ps, 15 pins over 55 ps). The pin of route-o's miss read 47.8 ps (was 61.5). The stage's own
+timing: setup +54.6 ps at SS, hold +4.3 ps at FF (route-o: +48.3 and +8.0), 44,039 cells. Route-q was not routed
+further.
+
+The release run of ``main``, ``make signoff`` from a clean checkout, has not been made; it is the next step.
+

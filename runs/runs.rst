@@ -386,3 +386,96 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 0 (router)
      - 43,664
      - 7,475.2
+   * - route-m
+     - commit 207fcb1, ``make signoff`` in a clean clone: route-l's clones with clock drivers upsized for slew and the
+       tap-store macros' hold margin
+     - top
+     - detailed route, stopped there for release-2; 1 register clock pin at 64.0 ps at TT on the tree's estimate
+     - +54.6 (global route)
+     - 0
+     - +7.9 (FF, global route)
+     - 
+     - 
+     - 43,752 (tree stage)
+     - 7,473.9 (tree stage)
+   * - route-n
+     - commit 207fcb1 with clones of ``ICGx3_ASAP7_75t_SL`` for each 16 or fewer registers (two lines of
+       ``flow/mimo_bank/chains.tcl``, not on ``main``), ``make signoff`` in a clean clone
+     - top
+     - global route, stopped there for release-2
+     - +60.1 (global route)
+     - 0
+     - +7.4 (FF, global route)
+     - 
+     - 
+     - 44,261 (tree stage)
+     - 7,551.9 (tree stage)
+   * - route-o
+     - commit ac75b39, ``make signoff`` in a clean clone (its sign-off steps refused; sign-off by hand in the same
+       checkout)
+     - both
+     - GDS; clock report fails (skew across the block 113.4 ps at SS)
+     - +20.0 (sign-off)
+     - 0
+     - +10.8 (FF, flat timing), +14.2 (FF, shift, flat)
+     - 
+     - 0 (router)
+     - 43,916
+     - 7,494.0
+   * - signoff-lane-o
+     - ``signoff run --record`` on route-o's lane (bit-identical to route-j's), then ``signoff run --release``
+     - lane
+     - SIGNOFF PASS (27 checks), release run SIGNOFF PASS (28 checks)
+     - +20.1
+     - 0
+     - +17.8
+     - 
+     - 0 (deck)
+     - 22,154
+     - 2,794.4
+   * - signoff-bank-o
+     - ``signoff run --record`` on route-o's top
+     - top
+     - SIGNOFF FAIL: ``clocks`` (2 register pins at 61.6 ps at TT) and ``electrical`` (1 pin at 328.7 ps at SS)
+     - +20.0
+     - 0
+     - +10.8 (FF, both modes)
+     - 
+     - 0 (deck)
+     - 43,916
+     - 7,494.0
+   * - release-2
+     - commit dd795a7, ``make signoff`` in a clean clone
+     - both
+     - stopped at the top's tree stage after route-o's clock report failed; lane bit-identical to route-o's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-p
+     - route-o's placement in the development build with the far register moved, the tree stage's slew limit at
+       60 ps and 150 um wires buffered (not the global routes' slew check)
+     - top
+     - detailed route, stopped at the end of the session; latest register 482.5 ps at SS on the tree's estimate
+       (route-o 509.2)
+     - +60.2 (global route)
+     - 0
+     - +7.3 (FF, global route)
+     - 
+     - 
+     - 44,039 (global route)
+     - 
+   * - route-q
+     - ``main``'s global route stage (commit 7dd0464) on route-p's tree database, in a scratch folder
+     - top
+     - global route; worst register clock pin 49.9 ps at TT on the global routes' estimate
+     - +54.6 (global route)
+     - 0
+     - +4.3 (FF, global route)
+     - 
+     - 
+     - 44,039
+     - 7,533.9
