@@ -338,7 +338,7 @@ Fixes, in the flow after commit dd795a7:
 Route-p runs the first, second and fourth fix from route-o's placement in the development build (its global route
 stage ran before the third was written). Its tree stage moved route-o's far register to the gate-branch net and
 put repeaters only ahead of two staging macros' ``wclk`` pins; it upsized eight drivers and inserted 2,458 hold
-buffers. Result: it reached detailed routing when this record was written, and was stopped there at the end of the session, so it has no routed or signed-off figures. On the tree stage's estimate its latest ``eq_clk`` register is at 482.5 ps at SS against route-o's 509.2 ps (route-o's far register, now on the gate-branch net, is no longer the latest), and at its global route ``place6016`` drives a wire buffer 19.4 um away in place of route-o's 209 um wire.
+buffers. Result: it was routed (0 router markers) but its ECO, final and sign-off stages were not run before the end of the session. Its routed database, extracted by the flow's own script, read at SS a latest ``eq_clk`` register of 458.2 ps (route-o's clock report: 492.4 ps, next latest 462.4 ps); at TT four register clock pins of ``clone_123`` over 60 ps (the clone that the global routes' check of route-q upsizes, which route-p lacked); and one data pin over the 320 ps slew limit at SS, ``u_tap_feed/_2172_/Y`` at 343.5 ps before the ECO, a net that route-o did not have. On the tree stage's estimate its latest ``eq_clk`` register is at 482.5 ps at SS against route-o's 509.2 ps (route-o's far register, now on the gate-branch net, is no longer the latest), and at its global route ``place6016`` drives a wire buffer 19.4 um away in place of route-o's 209 um wire.
 
 Route-q is the global route stage of ``main`` on route-p's tree database, in a scratch folder, to see the third fix:
 it upsized six clones to ``ICGx6p67DC`` (``clone_123`` of route-o's two failing registers among them), and on the

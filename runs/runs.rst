@@ -459,8 +459,8 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - route-o's placement in the development build with the far register moved, the tree stage's slew limit at
        60 ps and 150 um wires buffered (not the global routes' slew check)
      - top
-     - detailed route, stopped at the end of the session; latest register 482.5 ps at SS on the tree's estimate
-       (route-o 509.2)
+     - detailed route (0 markers); ECO and later not run. Extracted: latest register 458.2 ps at SS (route-o
+       492.4), 4 register clock pins over 60 ps at TT, 1 data pin at 343.5 ps at SS before the ECO
      - +60.2 (global route)
      - 0
      - +7.3 (FF, global route)

@@ -16,7 +16,7 @@ release-1) signs off both levels; its figures are in the Release 1.0 section bel
 from a clean checkout this time (route-o, `make signoff` of commit ac75b39): `mimo_lane` gave SIGNOFF PASS and
 passed its release run, and `mimo_bank` failed three items, each by a few picoseconds: two register clock pins at
 61.6 ps of clock slew at TT (limit 60), one data pin at 328.7 ps of slew at SS (limit 320), and the skew across
-the block at 113.4 ps at SS (limit 100, the clock report's). `main` holds fixes of all three. None has been through detailed routing and sign-off yet: the development run route-p (route-o's placement, the fixes but the global routes' slew check) was stopped in detailed routing at the end of the session, after its tree stage had put route-o's far register 27 ps earlier and its global route had buffered the 209 um wire; the global routes' slew check ran alone as route-q, where the worst register clock pin read 49.9 ps at TT on that stage's estimate. The release run of `main`, `make signoff` from a clean checkout, is the next step (see Release 1.1 below). The table gives each target of the
+the block at 113.4 ps at SS (limit 100, the clock report's). `main` holds fixes of all three. None has been through detailed routing and sign-off yet: the development run route-p (route-o's placement, the fixes but the global routes' slew check) was routed but not taken through its ECO and sign-off: its latest register came 34 ps earlier than route-o's and the 209 um wire got a buffer, while four register clock pins of one clone stayed over the TT slew limit and a new data pin read 343.5 ps of slew at SS before the ECO; the global routes' slew check ran alone as route-q, where the worst register clock pin read 49.9 ps at TT on that stage's estimate. The release run of `main`, `make signoff` from a clean checkout, is the next step (see Release 1.1 below). The table gives each target of the
 specification with route-o's figure.
 
 | Target | Limit | Measured (route-o) | Run, source |
