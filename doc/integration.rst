@@ -9,9 +9,8 @@ routes on M1 to M7. It leaves M8 and above to the chip, and on M7 it keeps one t
 banks' sample buses. What the ports carry, and in what order, is in the specification and the interface document.
 Here we give what the chip needs to place, supply, clock and time the block.
 
-The figures below are those of release 1.0. Release 1.1, which is in work, keeps the block's outline, pins and
-budgets, and changes the clock, power and drop figures (the README gives those of its run route-o, which is not
-signed off at the top).
+The figures below are those of release 1.1 (commit 32f7f04, release run release-3) where a section says so.
+Release 1.1 keeps release 1.0's outline, pins and budgets, and changes the clock, power and drop figures.
 
 Outline and pins
 ----------------
@@ -95,9 +94,9 @@ east along the spine on M6 and splits as a balanced H into four column taps. Eac
 clock gates of the north and the south lane of its column. The spine's registers and the SRAMs hang from a
 separate branch that leaves the trunk at the midpoint. The insertion from the pin must stay within 600 ps at SS
 to any flop or SRAM, which matches the neighbours' budgets. The chip sees only the insertion, but the gate window
-in the table is what lets the eight lanes time alike against the spine. The figures are those of run route-h,
-on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full), and the
-mean arrivals at the port registers are sign-off's figures of run signoff-bank-5 on route-h.
+in the table is what lets the eight lanes time alike against the spine. The figures are those of the release run
+release-3, on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full), and
+the mean arrivals at the port registers are sign-off's figures of its run signoff-bank-r3.
 
 .. list-table::
    :header-rows: 1
@@ -108,24 +107,24 @@ mean arrivals at the port registers are sign-off's figures of run signoff-bank-5
      - FF
    * - ``eq_clk`` insertion, earliest to latest flop or SRAM
      - 600 ps at SS
-     - 517.3 to 592.5 ps
-     - 320.4 to 391.7 ps
+     - 370.7 to 456.9 ps
+     - 234.6 to 302.8 ps
    * - ``eq_clk`` skew across the block, and within a lane
      - 100 ps, 80 ps
-     - 75.1 ps, 10.4 ps
-     - 71.3 ps, 7.6 ps
+     - 86.2 ps, 13.2 ps
+     - 68.1 ps, 9.5 ps
    * - trunk arrivals at the eight regional gates, window
      - 20 ps
-     - 3.9 ps (346.4 to 350.2 ps)
-     - 2.8 ps (222.4 to 225.2 ps)
+     - 5.5 ps (228.8 to 234.3 ps)
+     - 5.4 ps (152.9 to 158.3 ps)
    * - mean ``eq_clk`` arrival at the port registers (the ``cr_`` outputs and the scan ports)
      -
-     - 519.4 ps
-     - 331.9 ps
+     - 378.7 ps
+     - 243.1 ps
    * - mean ``ch_clk`` arrival at the ingress registers
      -
-     - 164.4 ps
-     - 92.6 ps
+     - 146.4 ps
+     - 83.3 ps
 
 ``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It has its own
 small tree from its root clock mux and never reaches a lane. Every crossing between the two clocks passes a
@@ -215,7 +214,7 @@ and "First accepted cycle after a reset".
 Power
 -----
 
-The figures below come from the release run release-1 (top run route-h, lane run route-f).
+The figures below come from the release run release-3 (release 1.1); release-1's are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +223,15 @@ The figures below come from the release run release-1 (top run route-h, lane run
      - Value
      - How it was measured
    * - bank at full load
-     - 207.2 mW, of which 168.8 mW in the lanes (10.78 mW each) and the SRAMs (7.4 mW for each tap-store macro
-       and 7.7 mW for each staging macro)
+     - 189.7 mW, of which 157.6 mW in the lanes (9.40 mW each) and the eleven SRAMs (82.4 mW); release-1: 207.2 mW
+       (lanes 10.78 mW each)
      - sign-off power of the bench run ``workload`` at SS, with extracted parasitics
    * - standard cells of the whole bank, full load
-     - 124.85 mW
+     - 107.44 mW (release-1: 124.85 mW)
      - ``checks/idle_power.tcl`` at SS on the bench run ``workload``, with extracted parasitics of both levels and
        without SRAMs
    * - standard cells of the whole bank, idle
-     - 13.08 mW, 10.48% of full load (limit 15%)
+     - 9.55 mW, 8.89% of full load (limit 15%; release-1: 13.08 mW, 10.48%)
      - the same on the bench run ``idle``, with every subcarrier inactive
 
 When idle, the rings stay empty, no slot runs, the regional gates stay shut and the SRAMs are not enabled. The
@@ -262,8 +261,10 @@ analysed from the M7 pads down, so the chip's own drop from its bumps to the pad
      - 18.9 mV
 
 The analysis adds a budget of 1.2 mW for each of the eight ``fakeregfile_32x46`` and 1.8 mW for each of the three
-``fakeregfile_64x64`` to each macro's own power from its Liberty view at the workload's activity. In release-1 the
-top dropped 1.44% on VDD and 1.46% on VSS, and the lane 0.489% and 0.284%, so 1.93% and 1.75% in all.
+``fakeregfile_64x64`` to each macro's own power from its Liberty view at the workload's activity. In release-3 (release
+1.1) the top dropped 1.111% on VDD and 1.126% on VSS, and the lane 0.480% and 0.277%, so 1.59% and 1.40% in all
+(``checks/ir_split.py``); in release-1 the top dropped 1.44% and 1.46%, and the lane 0.489% and 0.284%, so 1.93%
+and 1.75% in all.
 
 SRAM timing
 -----------

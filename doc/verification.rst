@@ -190,8 +190,8 @@ These survivors of the bank's draw are left, because no test at the bank's ports
      - Lane 2's clock never stops, with the same effect as above for one lane. The sign-off command tries to
        prove a survivor equivalent, and the proof of this enable takes about as long as the check allows, so a
        run either proves it equivalent or lists it as a survivor.
-     - survived in an earlier run and in the clean ``make signoff`` of commit 15419eb, proved equivalent in
-       release-1
+     - survived in an earlier run, in the clean ``make signoff`` of commit 15419eb and in release-3's record run
+       (signoff-bank-r3), proved equivalent in release-1
 
 The specification says that the SRAMs are not enabled and the regional gates stay shut while no subcarrier is
 active. The bench checks the SRAMs through the macro models, which caught the tap store's ``read_enable`` stuck

@@ -347,5 +347,60 @@ global route: 61.5 ps, 15 pins over 55 ps). The pin of route-o's miss read 47.8 
 timing: setup +54.6 ps at SS, hold +4.3 ps at FF (route-o: +48.3 and +8.0), 44,039 cells. Route-q was not routed
 further.
 
-The release run of ``main``, ``make signoff`` from a clean checkout, has not been made; it is the next step.
+Route-r and release-3: the release run of commit 32f7f04
+---------------------------------------------------------
+
+Route-r is ``make bank-final`` of commit 32f7f04 in the development build, from route-o's placement (the
+placement stages' inputs are unchanged since, and their databases are bit-identical), with all four fixes. It
+was started beside the release run to see its top about 40 minutes ahead of it. Its detailed route ended with 0
+router markers; its ECO swapped ``u_tap_feed/_2172_`` (route-p's 343.5 ps pin) to LVT for slew, and
+``signoff run --only electrical,slack,corners,clocks,parasitics`` on its final database passed all five checks.
+Its own clock report passed.
+
+Release-3 is ``make signoff`` of commit 32f7f04 in a clean clone with an empty ``build/``. Its lane is
+bit-identical to route-o's; its top's tree database is bit-identical to route-r's, and its final DEF and netlist
+are identical to route-r's. It exited 0: SIGNOFF PASS at both levels with ``--record`` and every own check passed;
+``signoff run --release`` then passed at both levels in the same clone, and ``make views`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-o
+     - release-3
+   * - top cells / standard-cell area
+     - 43,916 / 7,494.0 um2
+     - 44,039 / 7,533.9 um2
+   * - hold buffers (tree stage + global route)
+     - 2,542 (2,460 + 82)
+     - 2,543 (2,458 + 85)
+   * - clock drivers upsized at the global route stage
+     - (no such step)
+     - 6 clones to ``ICGx6p67DC``
+   * - hold at FF before / after the ECO stage (the stage's own timing, ``scan_en`` free)
+     - +3.8 / +10.8 ps
+     - +1.6 / +8.6 ps
+   * - setup at SS (sign-off), hold at FF functional / shift (flat timing)
+     - +20.0 ps, +10.8 / +14.2 ps
+     - +20.0 ps, +8.6 / +9.5 ps
+   * - ``eq_clk`` insertion at SS / FF (clock report)
+     - 492.4 / 319.3 ps
+     - 456.9 / 302.8 ps
+   * - skew across the block at SS / FF
+     - **113.4** / 80.8 ps (limit 100)
+     - 86.2 / 68.1 ps
+   * - worst register clock pin at TT (sign-off)
+     - 61.6 ps, 2 pins over 60 ps
+     - 50.8 ps, none over 55 ps (own count on sign-off's TT parasitics)
+   * - pins over the 320 ps slew limit at SS (sign-off)
+     - 1, 328.7 ps
+     - 0
+   * - full-load standard-cell power, idle share (``checks/idle_power.tcl``)
+     - 107.24 mW, 8.86% (9.50 mW)
+     - 107.44 mW, 8.89% (9.55 mW)
+
+The latest register at SS is now a tap-feed coefficient register at 456.9 ps, and the earliest the tap store's
+read address at 370.7 ps. The hold at FF after the ECO is 2.2 ps below route-o's, from the lower hold at global
+route (+4.3 against +8.0 ps) that the six larger clones bring; it keeps the job's margin of +5 ps and release 1.0's
++6.2 ps (functional) and +8.0 ps (shift).
 

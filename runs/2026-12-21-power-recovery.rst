@@ -191,3 +191,76 @@ Three endpoints of the tap hold were left up to 0.32 ps under the flow's hold ma
 swapped cell left to revert (the ECO stage reports them). The lane's extracted setup before its ECO was +22.7 ps,
 against +39.0 ps in release-1. The only change to the lane's flow ahead of its ECO is that its tree no longer has dummy loads.
 
+
+Release 1.1: release-3
+----------------------
+
+The same breakdown (``make power-breakdown``) in the release run release-3 (commit 32f7f04). The lane is
+bit-identical to route-j's, and the lanes' rows are within 0.003 mW of route-j's (the top drives the lanes'
+inputs); the top's ECO is that of the later tree (larger
+clones, and its own hold and slew swaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Against release-1 (mW)
+   * - lanes
+     - clock network
+     - 4.641
+     - 3.291
+     - 0.032
+     - 7.964
+     - -1.724
+   * - lanes
+     - registers
+     - 12.890
+     - 2.942
+     - 0.150
+     - 15.982
+     - -0.439
+   * - lanes
+     - combinational
+     - 24.438
+     - 26.536
+     - 0.535
+     - 51.509
+     - -8.902
+   * - top
+     - clock network
+     - 4.277
+     - 3.855
+     - 0.287
+     - 8.419
+     - -4.117
+   * - top
+     - registers
+     - 8.790
+     - 2.712
+     - 0.061
+     - 11.564
+     - -0.995
+   * - top
+     - combinational
+     - 3.722
+     - 8.172
+     - 0.110
+     - 12.004
+     - -1.242
+   * - bank
+     - all
+     - 58.757
+     - 47.509
+     - 1.176
+     - 107.442
+     - -17.418
+
+Full-load standard-cell power is 107.44 mW, 13.9% under release-1's 124.86 mW (goal: 118.6 mW or less); the idle
+power check gives the same 107.44 mW and 9.55 mW idle, 8.89% of full load. Against route-j the top's clock network
+takes 0.87 mW more (the six clones of ``ICGx6p67DC`` and the clock cells' SLVT), and the top's leakage is 0.46 mW.
+The SLVT share is 0.93% in the lane, 4.22% in the top and 1.58% in the bank (``checks/slvt_share.tcl``).

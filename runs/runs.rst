@@ -479,3 +479,49 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 
      - 44,039
      - 7,533.9
+   * - route-r
+     - commit 32f7f04, ``make bank-final`` in the development build from route-o's placement (bit-identical);
+       ``signoff run --only electrical,slack,corners,clocks,parasitics`` on its final database
+     - top
+     - GDS; the five sign-off checks pass; clock report passes; final DEF and netlist identical to release-3's
+     - +19.7 (flow), +20.0 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 
+     - 0 (router)
+     - 44,039
+     - 7,533.9
+   * - release-3
+     - commit 32f7f04, ``make signoff`` in a clean clone with an empty ``build/``, then ``signoff run --release`` at
+       both levels and ``make views``
+     - both
+     - GDS; SIGNOFF PASS at both levels, every own check passes, both release runs pass, views pass (release 1.1)
+     - +20.0 (sign-off, flat)
+     - 0
+     - +8.6 (FF, both modes; flat +8.6 / +9.5)
+     - 
+     - 0 (deck)
+     - 44,039 top, 22,154 lane
+     - 7,533.9 top, 2,794.4 lane
+   * - signoff-lane-r3
+     - ``signoff run --record`` on release-3's lane (bit-identical to route-o's), then ``signoff run --release``
+     - lane
+     - SIGNOFF PASS (27 checks), release run SIGNOFF PASS (28 checks)
+     - +20.1
+     - 0
+     - +17.8
+     - 
+     - 0 (deck)
+     - 22,154
+     - 2,794.4
+   * - signoff-bank-r3
+     - ``signoff run --record`` on release-3's top, then ``signoff run --release``
+     - top
+     - SIGNOFF PASS (29 checks), release run SIGNOFF PASS
+     - +20.0
+     - 0
+     - +8.6 (FF, both modes)
+     - 
+     - 0 (deck)
+     - 44,039
+     - 7,533.9
