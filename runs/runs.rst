@@ -517,7 +517,7 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
    * - signoff-bank-r3
      - ``signoff run --record`` on release-3's top, then ``signoff run --release``
      - top
-     - SIGNOFF PASS (29 checks), release run SIGNOFF PASS
+     - SIGNOFF PASS (29 checks), release run SIGNOFF PASS (30 checks)
      - +20.0
      - 0
      - +8.6 (FF, both modes)

@@ -14,7 +14,7 @@ TAPS 8 had thirteen.
 **Release 1.1 is signed off: commit 32f7f04, release run release-3.** `make signoff` of commit 32f7f04 in a clean
 checkout with an empty `build/` (exit 0) gave SIGNOFF PASS at both levels (signoff-lane-r3, 27 checks, and
 signoff-bank-r3, 29 checks), and every own check passed; `signoff run --release` then passed at both levels in the
-same checkout, and `make views` passed. The lane is bit-identical to route-o's (and route-j's); the top's final
+same checkout (28 and 30 checks), and `make views` passed. The lane is bit-identical to route-o's (and route-j's); the top's final
 DEF and netlist are identical to those of the development run route-r. Release 1.0 (commit 1e5f21e, run release-1)
 stays buildable at its commit; its figures are in the Release 1.0 section below. The table gives each target of the
 specification with release-3's figure.
