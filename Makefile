@@ -48,6 +48,7 @@ wrapper-test:
 
 unit-test:
 	LANE_TEST_TAPS=6 tests/lane/run.sh
+	tests/adapt/run.sh
 	tests/control/run.sh --quick
 
 bench:

@@ -1,7 +1,9 @@
 // One complex tap of the tap updater. Its operands, the path's sample components negated by the error
 // signs, and its old tap load at the end of cycles 11 and 12. In the next cycle it forms t + E x conj(v),
 // each product term a shifted operand, and saturates each component to 14 bits. The shifts are the
-// one-hot select and sign fill that the update engine decodes from each error component.
+// one-hot select and sign fill that the update engine decodes from each error component. A right shift
+// rounds toward zero: the floored term gets one added when the operand is negative and a bit shifted out
+// is set, and the two terms' round bits enter the component's adder as carries into bit 0.
 module mimo_tap_adapt
   import mimo_pkg::*;
 #(
@@ -64,15 +66,37 @@ module mimo_tap_adapt
     return term;
   endfunction
 
-  // sat_14(t + first term + second term)
+  // 1 when (operand << index) >>> RIGHT_MAX drops a set bit of a negative operand, so that the floored
+  // term plus this bit is the term rounded toward zero
+  function automatic logic round_bit(
+    input logic [OPERAND_BITS-1:0] operand_value,
+    input logic [SHIFT_BITS-1:0]   shift
+  );
+    logic [RIGHT_MAX-1:0] low_set;
+    logic                 dropped;
+    // low_set[j]: a bit of operand_value[j:0] is set
+    low_set[0] = operand_value[0];
+    for (int j = 1; j < RIGHT_MAX; j++)
+      low_set[j] = low_set[j-1] | operand_value[j];
+    // select bit i shifts right by RIGHT_MAX - i and drops bits RIGHT_MAX - 1 - i to 0
+    dropped = 1'b0;
+    for (int i = 0; i < RIGHT_MAX; i++)
+      dropped = dropped | (shift[i] & low_set[RIGHT_MAX-1-i]);
+    return operand_value[OPERAND_BITS-1] & dropped;
+  endfunction
+
+  // sat_14(t + first term + second term), each term rounded toward zero by its round bit
   // With 2^13 added, the tap is an unsigned 14-bit number and the sum is in range exactly when its bits 14
-  // and up are zero. The three numbers are reduced to two by carry-save and added by one parallel-prefix
-  // carry network. The upper bits are not summed but compared with the carries that a zero there needs, so
-  // the carry into bit 14 enters only the last comparison.
+  // and up are zero. The three numbers are reduced to two by carry-save, the first round bit takes the free
+  // bit 0 of the carries, and the two are added by one parallel-prefix carry network with the second round
+  // bit as its carry in. The upper bits are not summed but compared with the carries that a zero there
+  // needs, so the carry into bit 14 enters only the last comparison.
   function automatic logic [TAP_BITS-1:0] adapt(
     input logic [TAP_BITS-1:0]  component,
     input logic [TERM_BITS-1:0] first_term,
-    input logic [TERM_BITS-1:0] second_term
+    input logic                 first_round,
+    input logic [TERM_BITS-1:0] second_term,
+    input logic                 second_round
   );
     logic [SUM_BITS-1:0] x;
     logic [SUM_BITS-1:0] y;
@@ -92,8 +116,10 @@ module mimo_tap_adapt
     z = SUM_BITS'($signed(second_term));
     partial = x ^ y ^ z;
     carry = ((x & y) | (x & z) | (y & z)) << 1;
+    carry[0] = first_round;
     propagate = partial ^ carry;
     generate_bit = partial & carry;
+    generate_bit[0] = generate_bit[0] | (propagate[0] & second_round);
 
     // Sklansky prefix, group_generate[i] is the carry out of bits i .. 0
     group_propagate = propagate;
@@ -109,7 +135,7 @@ module mimo_tap_adapt
       end
     end
 
-    sum[0] = propagate[0];
+    sum[0] = propagate[0] ^ second_round;
     for (int i = 1; i < TAP_BITS; i++)
       sum[i] = propagate[i] ^ group_generate[i-1];
     sign = propagate[SUM_BITS-1] ^ group_generate[SUM_BITS-2];
@@ -137,11 +163,11 @@ module mimo_tap_adapt
   // dr = T(vr, Ei, 0) + T(vi, Eq, 0) and di = T(vr, Eq, 0) + T(vi, Ei, 1)
   assign new_tap[0 +: TAP_BITS] = adapt(
     old_tap[0 +: TAP_BITS],
-    shift_term(real_by_i, shift_i),
-    shift_term(imag_by_q, shift_q));
+    shift_term(real_by_i, shift_i), round_bit(real_by_i, shift_i),
+    shift_term(imag_by_q, shift_q), round_bit(imag_by_q, shift_q));
   assign new_tap[TAP_BITS +: TAP_BITS] = adapt(
     old_tap[TAP_BITS +: TAP_BITS],
-    shift_term(real_by_q, shift_q),
-    shift_term(imag_by_i, shift_i));
+    shift_term(real_by_q, shift_q), round_bit(real_by_q, shift_q),
+    shift_term(imag_by_i, shift_i), round_bit(imag_by_i, shift_i));
 
 endmodule
