@@ -164,16 +164,19 @@ component ``a``, an error code ``(sign, exponent)`` and an extra negation ``n``:
 
    T(a, sign, exponent, n) = 0                                   if exponent = 0
                            = shift(sign xor n ? -a : a, exponent - 1 - mu)   otherwise
-   shift(b, k) = b * 2^min(k, 14)      for k >= 0
-               = b >>> min(-k, 6)      for k < 0
+   shift(b, k) = b * 2^min(k, 14)                  for k >= 0
+               = sign(b) * (|b| >> min(-k, 6))     for k < 0
 
    dr = T(vr, Ei, 0) + T(vi, Eq, 0)      real part of E x conj(v)
    di = T(vr, Eq, 0) + T(vi, Ei, 1)      imaginary part
    t_new = sat_14(t + d)                 per component
 
-The limit of 14 on a left shift keeps the shifters small. Any term that large saturates the tap on its
-own unless the two terms of a component cancel, and the model follows the same limit. The limit of 6
-on a right shift changes nothing, because a 7-bit value shifted right by 6 is already 0 or -1.
+A right shift rounds toward zero, so a term smaller than one in magnitude is 0 whatever its sign. A floor
+would make every such term -1 for a negative operand, and with a small step that bias of about -1/2 per
+term moves every tap component by about -1 a visit whatever the error is. The limit of 6 on a right shift
+changes nothing, because a 7-bit operand is at most 32 in magnitude and shifted right by 6 is already 0. The
+limit of 14 on a left shift keeps the shifters small. Any term that large saturates the tap on its own unless
+the two terms of a component cancel, and the model follows the same limit.
 
 In DD mode every path is updated from its own output's error. In CMA mode only the x-output paths (xx and
 xy) adapt, and the y-output taps are written as the orthogonal counterpart of the new x-output taps,
@@ -962,6 +965,10 @@ next. It is clocked with the register that launches into it and is open while th
 each bit for half a ``scan_clk`` period, which covers the difference between the trees. Chain 32 has the only
 two lockup latches.
 
+Mode shift leaves out only the D pins of the scan flops, which load SI while ``scan_en`` is 1. The link into
+each lockup latch and the reset synchronizers, which are not scanned, capture D in shift and stay timed. The
+flat timing check fails when any register other than a scan flop has no setup or hold check in shift.
+
 A link between two clock groups (the registers under one clock gate) costs a hold buffer, so each segment is
 cut at a group's edge where one lies within 4% of a share of its planned end. Every lane chain has one such
 link out of the lane, and the placed top of route-h has 51 more inside the spine.
@@ -1147,3 +1154,13 @@ needs a reason from a report, a review or a failing test, and it is listed in th
        all eight lanes that served no function.
      - lane bench ``tests/lane/mimo_lane_tb.sv`` at ``TAPS`` 6, 8 and 10, and the model test of the lane's
        errors. The bank's vectors did not change, since no bank output depended on that error.
+   * - Every right-shifted term of the tap update rounds toward zero in place of the floor, in all four paths,
+       both terms of each component and both modes. The tap updater adds each term's round bit as a carry
+       into its component's adder, and the update loop keeps its 16 cycles.
+     - With the floor, every tap component moves by about -1 a visit whatever the error is. In the model, a
+       QPSK channel that needs no equalization, adapted in DD at step exponent 10 from the centre spike, drew
+       the centre taps of xx and yy to about (2320, -1480) and those of xy and yx to about (-1480, -1460) in
+       2000 visits, and in the last 200 visits 1,123 and 1,113 of each output's 1,600 decisions were wrong.
+       With the rounding toward zero the taps stay at the spike and no decision is wrong.
+     - the bench run ``rotation``, whose first part is that channel on subcarrier 2 (taps at the spike and no
+       wrong decision, in the model at ``TAPS`` 6 and 10), and the updater's own test ``tests/adapt``.

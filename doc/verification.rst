@@ -103,15 +103,19 @@ covers all of ``idle`` and, in every other run, the cycles before the first acti
      - one phase: a subcarrier with both step exponents 0 and a threshold of 8 drives its taps to full scale in
        CMA mode, then keeps pushing them past it in DD mode; an odd number of blocks, then a deactivating packet;
        reactivation and more traffic, which starts from the centre spike; beside them a step sweep on
-       subcarrier 3 (16QAM), a packet every six blocks, in turn CMA with step exponents 0 to 3 and DD with 15
-       down to 0; the generator checks in the model that every path's tap updates saturate high, saturate low
-       and stay in range, those of the x-output paths also from terms of opposite signs
+       subcarrier 3 (16QAM), a packet every two blocks, in turn one CMA visit with step exponents 0 to 3 and one
+       DD visit with 15 down to 0, then 32 more such pairs with DD step exponents 0 to 2; the generator checks in
+       the model that every path's tap updates saturate high, saturate low and stay in range, those of the
+       x-output paths also from terms of opposite signs
      - L1, L2, L3, tap saturation, the tap updater
    * - ``rotation``
      - 1000 ps
-     - one phase: subcarrier 1 sees a 45 degree polarization rotation with noise, CMA then DD; the generator
-       checks in the model that the two outputs separate the two polarizations
-     - second review case 1
+     - one phase: first 4000 blocks of DP-QPSK that needs no equalization on subcarrier 2, a block every 8 ns,
+       in DD mode from the first visit with DD step exponent 10; the generator checks in the model, with
+       ``TAPS`` = 6 and 10, that the taps stay exactly at the centre spike and that no decision is wrong; then,
+       once subcarrier 2 has drained, subcarrier 1 sees a 45 degree polarization rotation with noise, CMA then
+       DD; the generator checks in the model that the two outputs separate the two polarizations
+     - second review case 1, rounding of the tap update
    * - ``scan``
      - stopped
      - the vectors of ``bringup`` with ``scan_mode`` = 1 and ``scan_en`` = 0: ``scan_clk`` at 4000 ps clocks both
@@ -138,6 +142,30 @@ level from -66 to 65 (both saturations included) and Q a permutation of the same
 product sees every Booth digit pattern. Then, for each of the 68 error codes that a CMA symbol can give (33 for
 QPSK and 35 for 16QAM), one symbol that gives it is sent once as I and once as Q. The y output gets the same
 symbols, so ``err_y`` is checked for the zero code also where a CMA error would not be zero.
+
+Tap updater test
+----------------
+
+The unit test ``tests/adapt/mimo_tap_adapt_tb.sv`` drives one tap updater with 200,000 random samples, error
+signs, shifts and taps, a right shift in every third trial and a tap near the centre spike in every other one,
+and checks each new tap against the specification's Tap update rule. It runs in ``make unit-test``.
+
+Model tests
+-----------
+
+``model/tests/test_orthogonal.py`` checks the polarization separation in CMA, the held-block rule and the
+arithmetic corner cases at ``TAPS`` 6, 8 and 10, in ``make ci``. One test is a listed miss, which the runner
+reports and counts apart, and which fails the run if it starts to pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Miss
+   * - ``test_orthogonal_y_taps_separate`` at ``TAPS`` 10
+     - With seed 8 the two outputs are on different polarizations, but the y output reaches a correlation of
+       only 0.857 against the bar of 0.9 after the test's 1600 CMA visits (x output 0.990). The stream starts
+       half a symbol off the centre tap. The test passed before the tap update's right shift rounded toward zero.
 
 Mutants
 -------

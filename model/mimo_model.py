@@ -203,9 +203,11 @@ def lane(coefs, window_x, window_y, k, mode, format):
 # Tap update
 
 def shift(b, k):
+    """b times 2^k, the left shift limited to 14 and the right shift to 6, a right shift rounded toward zero."""
     if k >= 0:
         return b * (1 << min(k, LEFT_SHIFT_LIMIT))
-    return b >> min(-k, RIGHT_SHIFT_LIMIT)
+    magnitude = abs(b) >> min(-k, RIGHT_SHIFT_LIMIT)
+    return -magnitude if b < 0 else magnitude
 
 
 def term(a, code, negate, mu):

@@ -99,6 +99,29 @@ class Stream:
         return (centre_sample(block, lane) - self.timing) // 2
 
 
+class CleanStream(Stream):
+    """DP-QPSK that needs no equalization, polarization X on the X samples and Y on the Y samples.
+
+    Symbol m is sample 2m + 1, under the lanes' centre tap, and sample 2m is the mean of symbols m - 1 and m,
+    with zero before the first symbol.
+    """
+
+    def __init__(self, seed, blocks, sigma=0.5):
+        rng = np.random.default_rng(seed)
+        self.format = model.QPSK
+        self.timing = centre_timing()
+        self.tx_x = random_symbols(rng, 4 * blocks, model.QPSK)
+        self.tx_y = random_symbols(rng, 4 * blocks, model.QPSK)
+        received = []
+        for symbols in (self.tx_x, self.tx_y):
+            line = np.zeros(8 * blocks, dtype=complex)
+            line[self.timing::2] = symbols
+            line = np.convolve(line, [0.5, 1.0, 0.5])[1:1 + len(line)]
+            line = line + sigma * (rng.standard_normal(len(line)) + 1j * rng.standard_normal(len(line)))
+            received.append(quantize(line))
+        self.x, self.y = received
+
+
 def random_stream(rng, format, blocks, max_angle):
     return Stream(int(rng.integers(1 << 30)), format, blocks,
                   angle=np.radians(rng.uniform(0, max_angle)),
@@ -507,36 +530,37 @@ def update_outcomes(outputs, subcarrier):
 def deactivate(seed):
     rng = np.random.default_rng(seed)
     streams = {1: random_stream(rng, model.QPSK, 156, 20), 5: random_stream(rng, model.QPSK, 156, 20)}
-    streams[3] = random_stream(rng, model.QAM16, 96, 20)
-    source = Source(streams)
 
-    # Step sweep on subcarrier 3: a packet every six blocks takes turns between CMA with step exponents 0 to 3,
-    # where the terms reach the left-shift limit, and DD with step exponents 15 down to 0.
+    # Step sweep on subcarrier 3 (16QAM): pairs of one CMA visit, with step exponents 0 to 3 where the terms
+    # reach the left-shift limit, and one DD visit, first with DD step exponents 15 down to 0 and then 32 more
+    # with 0 to 2. Each CMA visit leaves every tap at full scale with new signs, and the DD visit right after it
+    # pushes a y-output tap past its rail about half the time. The counterpart writes tap 0 of the y-output
+    # paths as zero, so tap 0 of their halves can saturate only at the centre tap, and that needs many pairs.
+    dd_steps = list(range(15, -1, -1)) + [n % 3 for n in range(32)]
+    streams[3] = random_stream(rng, model.QAM16, 4 * len(dd_steps), 20)
+    source = Source(streams)
     sweep = []
-    for step in range(16):
-        sweep.append(packet(3, 0, format=model.QAM16, cma_step=step % 4, dd_step=15 - step,
-                            threshold=65535 if step % 2 == 0 else 0, gap=5))
-        sweep += [source.block(3, 0, 5) for _ in range(6)]
+    for n, dd_step in enumerate(dd_steps):
+        for threshold in (65535, 0):
+            sweep.append(packet(3, 0, format=model.QAM16, cma_step=n % 4, dd_step=dd_step, threshold=threshold,
+                                gap=5))
+            sweep += [source.block(3, 0, 5) for _ in range(2)]
 
     transfers = [packet(1, 0, cma_step=11, dd_step=3, threshold=24),
                  packet(5, 0, cma_step=0, dd_step=0, threshold=8)]
-    for _ in range(61):
-        transfers.append(source.block(1, 0, 5))
-        transfers.append(source.block(5, 0, 5))
-        if sweep:
-            transfers.append(sweep.pop(0))
+
+    def traffic(rounds):
+        for _ in range(rounds):
+            transfers.append(source.block(1, 0, 5))
+            transfers.append(source.block(5, 0, 5))
+            transfers.extend(sweep[:2])
+            del sweep[:2]
+
+    traffic(61)
     transfers.append(packet(5, 0, active=0, gap=5))
-    for _ in range(6):
-        transfers.append(source.block(1, 0, 5))
-        transfers.append(source.block(5, 0, 5))
-        if sweep:
-            transfers.append(sweep.pop(0))
+    traffic(6)
     transfers.append(packet(5, 0, cma_step=11, dd_step=3, threshold=24, gap=5))
-    for _ in range(88):
-        transfers.append(source.block(1, 0, 5))
-        transfers.append(source.block(5, 0, 5))
-        if sweep:
-            transfers.append(sweep.pop(0))
+    traffic(88)
     require(not sweep, "the step sweep does not fit the run")
     case = Case("deactivate", 1000.0, transfers)
 
@@ -574,17 +598,61 @@ def deactivate(seed):
     return case
 
 
-def rotation(seed):
+def spike_figures(outputs, transfers, subcarrier, stream):
+    """Visits, visits that leave the taps off the centre spike, and wrong decisions of outputs x and y."""
+    visits = [o.visit for o in outputs if o.subcarrier == subcarrier]
+    spike = model.centre_spike()
+    moved = sum(1 for visit in visits if visit.taps_new != spike)
+    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, subcarrier, stream)
+    valid = indexes >= 0
+    wrong_x = int(np.sum(decide_symbols(symbols_x[valid], model.QPSK) != stream.tx_x[indexes[valid]]))
+    wrong_y = int(np.sum(decide_symbols(symbols_y[valid], model.QPSK) != stream.tx_y[indexes[valid]]))
+    return len(visits), moved, int(np.sum(valid)), wrong_x, wrong_y
+
+
+def rotation(seed, clean_seed):
+    # Subcarrier 2 first, on clean DP-QPSK in DD from the first visit, where every update term of the centre
+    # spike rounds to zero. A visit takes two blocks every 16 eq_clk cycles (14.2 ns), so a block every 8 ns is
+    # the fastest rate that its ring keeps up with.
+    clean = CleanStream(clean_seed, 4000)
+    transfers = [packet(2, 0, format=model.QPSK, cma_step=12, dd_step=10, threshold=0)]
+    clean_source = Source({2: clean})
+    transfers += [clean_source.block(2, 0, 7) for _ in range(4000)]
+    spike_end = len(transfers)
+
+    # rotation's own traffic, once subcarrier 2's last visit has left
     stream = Stream(seed, model.QPSK, 960, angle=np.pi / 4, retardance=1.0, phase=0.2,
                     echoes=(0.08, 0.06j), sigma=1.2)
     source = Source({1: stream})
-    transfers = [packet(1, 0, format=model.QPSK, cma_step=11, dd_step=3, threshold=320)]
+    transfers.append(packet(1, 0, format=model.QPSK, cma_step=11, dd_step=3, threshold=320, gap=160))
     transfers += [source.block(1, 0, LONE_GAP) for _ in range(960)]
     case = Case("rotation", 1000.0, transfers)
 
     outputs = case.result.outputs
+    occupancy = ring_occupancy(transfers[:spike_end], case.result.written[:spike_end], (), case.ch_period)
+    require(occupancy <= 6, "rotation: subcarrier 2's ring holds %d entries" % occupancy)
+    taps = model.TAPS
+    decisions = []
+    try:
+        for size in (6, 10):
+            model.set_taps(size)
+            result = outputs if size == taps else run_model(transfers[:spike_end], set()).outputs
+            visits, moved, count, wrong_x, wrong_y = spike_figures(result, transfers, 2, clean)
+            require(visits == 2000 and moved == 0,
+                    "rotation: %d of subcarrier 2's visits at TAPS %d leave the taps off the centre spike"
+                    % (moved, size))
+            require(wrong_x == 0 and wrong_y == 0,
+                    "rotation: %d and %d wrong decisions of outputs x and y at TAPS %d" % (wrong_x, wrong_y, size))
+            decisions.append(count)
+    finally:
+        model.set_taps(taps)
+    print("  rotation: subcarrier 2 keeps the centre spike through 2000 DD visits of clean DP-QPSK at TAPS 6 and "
+          "10, no wrong decision of %d and %d per output, ring occupancy <= %d"
+          % (decisions[0], decisions[1], occupancy))
+
+    visits = sum(1 for o in outputs if o.subcarrier == 1)
     figures = polarization_figures(outputs, transfers, 1, stream, 100)
-    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, 1, stream, len(outputs) - 100)
+    symbols_x, symbols_y, indexes = visit_symbols(outputs, transfers, 1, stream, visits - 100)
     table = {(o, p): correlation(symbols, indexes, tx)
              for o, symbols in (("x", symbols_x), ("y", symbols_y))
              for p, tx in (("X", stream.tx_x), ("Y", stream.tx_y))}
@@ -607,7 +675,7 @@ CASES = {
     "ch_reset": lambda: with_resets("ch_reset", 107),
     "overlap": lambda: with_resets("overlap", 108),
     "deactivate": lambda: deactivate(109),
-    "rotation": lambda: rotation(110),
+    "rotation": lambda: rotation(110, 111),
 }
 
 
