@@ -19,6 +19,7 @@ BANK_STAGES := floorplan pdn scan gplace dplace cts groute droute eco final
         lane-synth $(addprefix lane-,$(LANE_STAGES)) lane-abstract \
         bank-synth $(addprefix bank-,$(BANK_STAGES)) \
         lane-function bank-function lane-early bank-early bank-early-placed lane-abstract-placed floorplan-check \
+        bank-floorplan-check \
         clock-report signoff clean
 
 all: clock-report
@@ -179,6 +180,11 @@ floorplan-check: lane-dplace
 	LEVEL=mimo_lane openroad -no_init -exit flow/check_floorplan.tcl
 	flow/tests/check_floorplan_fails.sh mimo_lane
 
+# The same targets on the placed top, in make signoff
+bank-floorplan-check: bank-dplace
+	LEVEL=mimo_bank openroad -no_init -exit flow/check_floorplan.tcl
+	flow/tests/check_floorplan_fails.sh mimo_bank
+
 # Early views of the placed lane, for the top's synthesis in CI, in a folder of their own so that they never
 # stand in for the routed lane's views
 lane-abstract-placed: lane-dplace
@@ -210,7 +216,7 @@ CHECK_DBS := LANE_DB=$(LANE)/$(CHECK_STAGE).odb BANK_DB=$(BANK)/$(CHECK_STAGE).o
 
 # The checks on the layout alone, and the IR split, which reads both levels'
 # sign-off runs
-LAYOUT_CHECKS := check-utilization check-slvt check-idle-power check-scan check-flat-timing
+LAYOUT_CHECKS := bank-floorplan-check check-utilization check-slvt check-idle-power check-scan check-flat-timing
 
 checks: $(LAYOUT_CHECKS) check-ir-split
 
@@ -253,6 +259,7 @@ check-flat-timing: lane-$(CHECK_STAGE) bank-$(CHECK_STAGE)
 	$(if $(filter final,$(CHECK_STAGE)),LANE_SPEF=$(LANE)/final.spef BANK_SPEF=$(BANK)/final.spef) \
 	  sta -no_init -exit checks/flat_timing.tcl
 	checks/tests/flat_timing_fails.sh $(CHECKS)/flat_timing_fails
+	checks/tests/shift_captures_fails.sh $(CHECKS)/shift_captures_fails
 
 # Full-load power of the bank by level, group, component and threshold
 # flavour, on the idle power check's netlists, parasitics and activity, with

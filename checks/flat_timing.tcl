@@ -4,6 +4,7 @@
 # build/checks/flat_timing/LEVEL.v). BANK_SPEF and LANE_SPEF, or BANK_SPEF_SLOW
 # and so on for each corner, name parasitics; with them the clocks are
 # propagated, without them ideal. REPORT_DIR receives the worst paths.
+# SDC_DIR names another folder of the constraints.
 set modes {func shift}
 set corners {slow fast}
 set work build/checks/flat_timing
@@ -106,7 +107,18 @@ if {[info exists ::env(BANK_SPEF_$upper)] && [info exists ::env(LANE_SPEF_$upper
   puts "MISS parasitics for only one level at $corner"
   exit 1
 }
-read_sdc constraints/mimo_bank.$mode.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/mimo_bank.$mode.sdc
+
+# Scan enable in shift
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at
+# 1, which leaves every register behind a gate untimed. The enable's value
+# is therefore put on the scan flops' SE pins only, and the gates' SE pins
+# are left free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+}
 
 # Registers without a clock, which a broken link or a lost clock path would leave
 set registers [llength [all_registers -cells]]
@@ -126,5 +138,49 @@ foreach {check side} {setup max hold min} {
     puts [format "MISS %s slack %.4f ns in mode %s at %s" $check $slack_ns $mode $corner]
   }
   report_checks -path_delay $side -group_path_count 3 -fields {slew capacitance fanout} >> $report
+}
+# Registers that capture D in shift
+# Mode shift leaves out only the scan flops' D pins. The lockup latches and
+# the reset synchronizers capture D in shift, so each of their D pins needs a
+# setup and a hold check there. A D pin on a tie cell has nothing to time.
+if {$mode eq "shift"} {
+  set timed 0
+  set tied 0
+  set worst ""
+  foreach cell [all_registers -cells] {
+    if {[string match SDFH* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "name == D"] {
+      set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr tied
+        continue
+      }
+      set checks 0
+      foreach side {min max} {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          puts "MISS [get_full_name $pin] ([get_property $cell ref_name]) has no [dict get {min hold max setup} $side] check in mode shift"
+          continue
+        }
+        incr checks
+        if {$side eq "min" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          puts [format "MISS %s (%s) %s slack %.1f ps in mode shift at %s" [get_full_name $pin] \
+            [get_property $cell ref_name] [dict get {min hold max setup} $side] $slack $corner]
+        }
+      }
+      if {$checks == 2} {
+        incr timed
+      }
+    }
+  }
+  puts [format "FIGURE flat_shift_captures_%s %d timed, %d tied" $corner $timed $tied]
+  if {$timed == 0} {
+    puts "MISS no register other than a scan flop captures D in mode shift"
+  } else {
+    puts [format "FIGURE flat_shift_capture_hold_%s_ps %.1f" $corner $worst]
+  }
 }
 puts "FLAT RUN DONE"

@@ -107,7 +107,8 @@ result and names the test or run that covers each finding. A run that does not e
      - Every macro has all its pins on one edge.
      - low
      - Tap-store macros stand in back-to-back pairs with pin channels.
-     - floorplan check ``flow/check_floorplan``
+     - floorplan check ``flow/check_floorplan.tcl`` on the placed top, in ``make signoff``
+       (``make bank-floorplan-check``)
    * - L6
      - The tree and repair add 8 to 24% of cell area on this kit, not 10%.
      - low

@@ -79,8 +79,8 @@ foreach item $stage_macros {
   }
 }
 
-# Tap store: one row about the midpoint, in back-to-back pairs (R0 then MY)
-# with a pin channel between pairs; an odd last macro stands alone in R0
+# Tap store: one row of back-to-back pairs (R0 then MY) with a pin channel
+# between pairs; an odd last macro stands alone in R0
 set tap_macros [lsort -real -index 0 $tap_macros]
 if {[llength $tap_macros] < 2} {
   miss "[llength $tap_macros] tap-store macros"
@@ -108,12 +108,29 @@ foreach {west east} $tap_macros {
 if {[dict size $row_y] > 1} {
   miss "the tap-store macros are not in one row"
 }
+
+# Pairs: one in each equal part of the stretch from column 1's west edge to
+# the east end, each centre at least a macro width and 3 um from a column tap
+# of the trunk (less half a placement step)
 set pairs [expr {([llength $tap_macros] + 1) / 2}]
-if {$pairs > 1} {
-  set row_middle [expr {([lindex [box_of [lindex $tap_macros 0 1]] 0] + [lindex [box_of [lindex $tap_macros end 1]] 2]) / 2}]
-  if {abs($row_middle - $die_width / 2) > 0.5} {
-    miss [format "the tap-store row is centred at x %.3f, not at the midpoint" $row_middle]
+set tap_width [um [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]]
+set engine_west [lindex [dict get $column_edges 1] 0]
+set pair_pitch [expr {($die_width - $engine_west) / $pairs}]
+for {set i 0} {$i < $pairs} {incr i} {
+  lassign [box_of [lindex $tap_macros [expr {2 * $i}] 1]] x0 y0 x1 y1
+  set centre [expr {2 * $i + 1 < [llength $tap_macros] ? $x1 : ($x0 + $x1) / 2}]
+  set part_west [expr {$engine_west + $i * $pair_pitch}]
+  if {$centre < $part_west || $centre > $part_west + $pair_pitch} {
+    miss [format "tap-store pair %d is centred at x %.3f, outside %.3f to %.3f" $i $centre $part_west [expr {$part_west + $pair_pitch}]]
   }
+  dict for {column edges} $column_edges {
+    set tap_column [expr {([lindex $edges 0] + [lindex $edges 1]) / 2}]
+    if {abs($centre - $tap_column) < $tap_width + 3.0 - 0.25} {
+      miss [format "tap-store pair %d at x %.3f is within %.3f um of column %d's trunk tap" $i $centre [expr {$tap_width + 3.0}] $column]
+    }
+  }
+}
+if {$pairs > 1} {
   for {set i 1} {$i < $pairs} {incr i} {
     set gap [expr {[lindex [box_of [lindex $tap_macros [expr {2 * $i}] 1]] 0] - [lindex [box_of [lindex $tap_macros [expr {2 * $i - 1}] 1]] 2]}]
     if {$gap < 4.0} {
