@@ -54,7 +54,8 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_ports {eq_rst_n ch_rst_n}]
 set_false_path -hold -from [get_ports {eq_rst_n ch_rst_n}]
 
 # Functional data inputs of the scan flops
-# While scan_en is 1 every scan flop (SDFH) loads SI, so no scan flop
+# While scan_en is 1 every scan flop (SDFH, and before scan insertion the
+# DFFHQN flops that the flow swaps for them) loads SI, so no scan flop
 # samples its D pin in this mode. Those D checks are left out, because under
 # one scan_clk they compared the ch_clk tree against the eq_clk tree at the
 # crossings' first stages (up to 230 ps of hold) on data that shift never
@@ -63,5 +64,5 @@ set_false_path -hold -from [get_ports {eq_rst_n ch_rst_n}]
 # and checks that it arrives intact. Every other cell that captures D in
 # shift stays timed: the lockup latches of chain 32, which take the shift
 # data on D, and the reset synchronizers, which are not scanned.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ DFFHQN*"]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
