@@ -64,13 +64,14 @@ set_output_delay {*}[at_mean_arrival eq_clk] -min 0 $eq_scan_out
 # register. It gets the quarter period of the other scan ports.
 set_input_delay {*}[at_mean_arrival eq_clk] -max [expr {0.25 * $eq_period}] [get_ports scan_clk]
 set_input_delay {*}[at_mean_arrival eq_clk] -min 0 [get_ports scan_clk]
-# The flow times the scan inputs against eq_clk with both corners loaded,
-# and shift times them against scan_clk one corner at a time. The two
-# reference registers differed by 2 ps at FF in route-g, which left one scan
-# input 1.9 ps short of hold in shift. So the flow repairs scan input hold
-# against 10 ps more.
+# The flow times the scan inputs against the top's own registers, but flat
+# timing counts their budget from the mean arrival over the lanes' registers
+# too, 15.5 ps earlier at FF in route-s, which left scan_in[32] 2.3 ps short
+# of hold in shift. Shift also takes its reference register one corner at a
+# time (2 ps off at FF in route-g). So the flow repairs scan input hold
+# against 30 ps more.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-  set_input_delay {*}[at_mean_arrival eq_clk] -min -10 [get_ports {scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival eq_clk] -min -30 [get_ports {scan_in[*]}]
 }
 
 # Resets
