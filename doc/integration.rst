@@ -126,11 +126,13 @@ the mean arrivals at the port registers are sign-off's figures of its run signof
      - 146.4 ps
      - 83.3 ps
 
-``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It has its own
-small tree from its root clock mux and never reaches a lane. Every crossing between the two clocks passes a
-two-stage synchronizer, either as a Gray-coded ring pointer or as a reset or handshake bit, and the staging data
-is read only behind the synchronized write pointer. The SDC bounds each crossing to one ``eq_clk`` period without
-a hold check, so the chip need not relate the two clocks.
+``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It runs at 1000 ps,
+apart from the tolerance of the ADC clock itself. No other period is supported, and the reset windows and arrival
+limits in the interface document are given for that period. It has its own small tree from its root clock mux and
+never reaches a lane. Every crossing between the two clocks passes a two-stage synchronizer, either as a Gray-coded
+ring pointer or as a reset or handshake bit, and the staging data is read only behind the synchronized write
+pointer. The SDC bounds each crossing to one ``eq_clk`` period without a hold check, so the chip need not relate
+the two clocks.
 
 While ``eq_rst_n`` is low the regional gates are open, so the lanes see their reset. With every subcarrier
 inactive the gates stay shut and the lanes' clocks stop.
@@ -181,11 +183,13 @@ that reads them needs that file or its own procedure of that name.
 Resets
 ------
 
-``eq_rst_n`` and ``ch_rst_n`` are active low, asserted asynchronously and released through a reset synchronizer
-in their own domain, in either order. Each one alone empties every ring and leaves every subcarrier inactive on
-both sides, because the two domains clear their shared state through a ring reset handshake. The chip's control
-must therefore send the configuration packets again after either reset. No port accepts a transfer while the
-logic behind it is in reset.
+``eq_rst_n`` and ``ch_rst_n`` are active low, asserted asynchronously and released through a reset synchronizer in
+their own domain, in either order. Either reset may be as short as one cycle of its own clock, because its
+synchronizer clears at once and the handshake holds its ``down`` flag for at least two cycles, which the other
+domain always catches. Each one alone empties every ring and leaves every subcarrier inactive on both sides,
+because the two domains clear their shared state through a ring reset handshake. The chip's control must therefore
+send the configuration packets again after either reset. No port accepts a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +209,11 @@ logic behind it is in reset.
      - dropped from the cycle in which ``ch_rst_n`` is seen low
      - ``ch_clk`` edges 11 to 12 after the release
 
-A block presented before its window is dropped, one presented after it is accepted, and within the window either
-can happen. Visits already issued when a reset arrives finish and may still appear on ``cr_``, except that a
-visit issued before an ``eq_rst_n`` is cut off by it. ``cr_tag`` is 0 from ``eq_rst_n`` until the first visit after
-it, and ``cr_data`` is undefined until then. The interface document gives the details under "Where requests meet"
-and "First accepted cycle after a reset".
+A transfer presented before its window is dropped, and within the window either can happen. After the window a
+packet is written, and a block is written only once a packet has activated its subcarrier. A visit issued before a
+``ch_rst_n`` finishes and appears on ``cr_``, and one issued before an ``eq_rst_n`` is cut off. ``cr_tag`` is 0
+from ``eq_rst_n`` until the first visit after it, and ``cr_data`` is undefined until then. The interface document
+gives the details under "Where requests meet" and "First accepted cycle after a reset".
 
 Power
 -----
@@ -308,7 +312,9 @@ Scan
 ``scan_mode`` is static. It changes only while ``eq_clk`` and ``ch_clk`` are both stopped, and it is 0 in
 functional use. For shift, the tester stops both clocks, sets ``scan_mode`` to 1, holds ``scan_en`` at 1 and
 clocks ``scan_clk``. Every scan flop then loads its scan input, and every clock gate is open. Only shift is
-timed, and neither SDC times a capture cycle under ``scan_clk`` with ``scan_en`` at 0.
+timed, and neither SDC times a capture cycle under ``scan_clk`` with ``scan_en`` at 0. After scan shift, both
+resets are asserted before functional use, because shift leaves its pattern in every scanned register, the ring
+pointers, masks and counters included.
 
 Every register but the reset synchronizers is on a chain. The kit's scan flop has only an inverted output, which
 feeds the next flop's scan input, so a chain inverts at every flop. Chain ``n`` runs from ``scan_in[n]`` to

@@ -205,6 +205,10 @@ subcarrier one slot of two cycles in 16, so the bank equalizes 8 symbols every 2
 4.5 GBd in all, or 562.5 MBd for each subcarrier against its 500 MBd. Blocks can arrive at up to one per
 ``ch_clk`` cycle (1.0 GHz, 4.0 GBd of symbols).
 
+Each subcarrier has eight staging rows, and freed rows reach the ``ch_clk`` side late, so the order of arrival
+matters as well as the rate. At the full load each subcarrier must get at most one block in every frame of eight
+``ch_clk`` cycles, in any order within the frame. Traffic beyond this limit can fill a ring.
+
 Where requests meet
 -------------------
 
@@ -214,7 +218,7 @@ Where requests meet
    * - Case
      - Outcome
    * - block or packet finds its ring full
-     - dropped; a dropped packet changes nothing, not even the ingress mask
+     - dropped without any status; a dropped packet changes nothing, not even the ingress mask
    * - block for a subcarrier inactive in the ingress mask
      - dropped
    * - packet at a ring's head
@@ -234,19 +238,23 @@ Where requests meet
    * - two packets for one subcarrier in a row
      - applied in order, one per slot
    * - traffic during ``ch_rst_n``
-     - dropped from the cycle ``ch_rst_n`` is seen low until the first accepted cycle below
+     - dropped from the cycle ``ch_rst_n`` is seen low until the first accepted cycle below. A transfer
+       registered at the last ``ch_clk`` edge before ``ch_rst_n`` falls is still written, and a visit may use it
+       before the ring reset clears the ring.
    * - traffic during ``eq_rst_n``
      - blocks registered in the first cycles after ``eq_rst_n`` falls may be written and are then cleared by the
        ring reset; all later ones are dropped until the first accepted cycle below
    * - visit already issued when a reset arrives
-     - it finishes and may still appear on ``cr_`` (a visit issued before an ``eq_rst_n`` is cut off by it)
+     - a visit issued before a ``ch_rst_n`` finishes and appears on ``cr_``, and one issued before an
+       ``eq_rst_n`` is cut off
 
 First accepted cycle after a reset
 ----------------------------------
 
-These windows count rising edges of ``ch_clk`` after ``ch_rst_n`` or ``eq_rst_n`` rises, for a reset of one domain
-while the other runs. A block presented before the window is dropped and one presented after it is accepted.
-Within the window either can happen.
+These windows count rising edges of ``ch_clk`` after the reset rises, and after the later release when both resets
+are low together. A transfer presented before the window is dropped, and within the window either can happen.
+After the window a packet is written, and a block is written only once a packet has activated its subcarrier,
+since either reset leaves every subcarrier inactive.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +265,8 @@ Within the window either can happen.
      - edges 11 to 12
    * - ``eq_rst_n`` alone
      - edges 11 to 14
+   * - both, overlapping or at power-up
+     - edges 11 to 14 after the later release
 
 Lane outputs
 ------------

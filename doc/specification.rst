@@ -484,6 +484,9 @@ Clocks
 
 Setup uncertainty is 27 ps on ``eq_clk``, 30 ps on ``ch_clk`` and ``scan_clk``; hold uncertainty is 8 ps.
 
+``ch_clk`` runs at 1000 ps, apart from the tolerance of the ADC clock itself. No other period is supported, and
+the reset windows and arrival limits in the interface document are given for that period.
+
 Regional gates
 ~~~~~~~~~~~~~~
 

@@ -525,3 +525,25 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 0 (deck)
      - 44,039
      - 7,533.9
+   * - route-s
+     - commit 148fddb's flow inputs, ``make signoff`` in the development build
+     - top
+     - GDS; SIGNOFF PASS at both levels; own checks pass but flat timing (shift hold -2.3 ps at FF)
+     - +20.0 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 
+     - 0 (router)
+     - 46,301
+     - 7,738.4
+   * - route-t
+     - commit 13889be's flow inputs, ``make signoff`` in the development build
+     - top
+     - GDS; SIGNOFF PASS at both levels; clock report and every own check pass
+     - +20.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 
+     - 0 (router)
+     - 46,301
+     - 7,738.4

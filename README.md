@@ -9,57 +9,60 @@ update engine and the clock trunk. `TAPS` is 6 (see the specification's Sizing s
 comes nearest the plan with 6), so the tap store has eight macros and the bank eleven SRAMs where the plan at
 TAPS 8 had thirteen.
 
-![mimo_bank routed, run release-3](runs/images/mimo_bank_routed_release-3.png)
+![mimo_bank routed, run route-t](runs/images/mimo_bank_routed_route-t.png)
 
-**Release 1.1 is signed off: commit 32f7f04, release run release-3.** `make signoff` of commit 32f7f04 in a clean
-checkout with an empty `build/` (exit 0) gave SIGNOFF PASS at both levels (signoff-lane-r3, 27 checks, and
-signoff-bank-r3, 29 checks), and every own check passed; `signoff run --release` then passed at both levels in the
-same checkout (28 and 30 checks), and `make views` passed. The lane is bit-identical to route-o's (and route-j's); the top's final
-DEF and netlist are identical to those of the development run route-r. Release 1.0 (commit 1e5f21e, run release-1)
-stays buildable at its commit; its figures are in the Release 1.0 section below. The table gives each target of the
-specification with release-3's figure.
+**The bank at commit 13889be is signed off: run route-t.** `make signoff` in the development checkout with an
+empty `build/` built the lane from commit 824f09d's flow inputs (unchanged since) and the top from those of
+13889be, and exited 0: SIGNOFF PASS at both levels with `--record` (lane 27 checks, top 29), and the clock report
+and every own check passed (floorplan and scan targets of the placed top, utilization and channels, SLVT share,
+idle power, scan shift, flat timing, power breakdown, IR split, each with its bad-input test). `signoff run
+--release` and `make views` were not run on route-t. Release 1.1 (commit 32f7f04) and release 1.0 stay
+buildable at their commits; their sections are below. The table gives each target of the specification with
+route-t's figure.
 
-| Target | Limit | Measured (release-3) | Run, source |
+| Target | Limit | Measured (route-t) | Run, source |
 |---|---|---|---|
-| Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +20.1 ps, extracted | signoff-lane-r3 |
-| Setup at SS, top | slack >= 0 | +20.0 ps, extracted; flat across both levels +20.0 ps | signoff-bank-r3; release-3, `checks/flat_timing.tcl` |
-| Hold at FF, lane | slack >= 0 | +17.8 ps | signoff-lane-r3 |
-| Hold at FF, top, functional mode | slack >= 0 | +8.6 ps; flat +8.6 ps | signoff-bank-r3; release-3, `checks/flat_timing.tcl` |
-| Hold at FF, top, scan shift | slack >= 0 | +8.6 ps; flat +9.5 ps | signoff-bank-r3; release-3, `checks/flat_timing.tcl` |
-| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 456.9 ps at SS, 302.8 ps at FF | release-3, extracted, `flow/clock_report.tcl` (`doc/clock_report.rst`) |
-| Skew across the block | <= 100 ps | 86.2 ps at SS, 68.1 ps at FF | release-3, clock report |
-| Skew within a lane | <= 80 ps | 13.2 ps at SS, 9.5 ps at FF | release-3, clock report |
-| Trunk arrivals at the eight regional gates | within 20 ps | 5.5 ps at SS, 5.4 ps at FF | release-3, clock report |
-| Clock slew at TT | <= 60 ps | top 50.8 ps, lane 14.6 ps | signoff-lane-r3, signoff-bank-r3 |
-| Slew at SS, every pin | <= 320 ps | met at every pin | signoff-lane-r3, signoff-bank-r3 (`electrical`) |
+| Setup at SS, `eq_clk` 888.8 ps, lane | slack >= 0 | +20.1 ps, extracted | route-t, lane sign-off |
+| Setup at SS, top | slack >= 0 | +20.0 ps, extracted; flat across both levels +20.0 ps | route-t, top sign-off; `checks/flat_timing.tcl` |
+| Hold at FF, lane | slack >= 0 | +17.8 ps | route-t, lane sign-off |
+| Hold at FF, top, functional mode | slack >= 0 | +8.1 ps; flat +8.1 ps | route-t, top sign-off; `checks/flat_timing.tcl` |
+| Hold at FF, top, scan shift | slack >= 0 | +8.1 ps; flat +8.1 ps, lockup latches and reset synchronizers +24.9 ps | route-t, top sign-off; `checks/flat_timing.tcl` |
+| `eq_clk` insertion to any flop or SRAM | <= 600 ps | 469.9 ps at SS, 314.6 ps at FF | route-t, extracted, `flow/clock_report.tcl` (`doc/clock_report.rst`) |
+| Skew across the block | <= 100 ps | 89.7 ps at SS, 73.4 ps at FF | route-t, clock report |
+| Skew within a lane | <= 80 ps | 13.2 ps at SS, 9.5 ps at FF | route-t, clock report |
+| Trunk arrivals at the eight regional gates | within 20 ps | 4.9 ps at SS, 4.3 ps at FF | route-t, clock report |
+| Clock slew at TT | <= 60 ps | top 52.0 ps, lane 14.6 ps | route-t, sign-off |
+| Slew at SS, every pin | <= 320 ps | met at every pin | route-t, sign-off (`electrical`) |
 | Error-to-update latency | <= 16 cycles | 16 cycles, asserted in the RTL | every bench run |
-| Idle standard-cell power | <= 15% of full load | 8.89% (9.55 of 107.44 mW at SS, extracted parasitics) | release-3, `checks/idle_power.tcl` |
-| SLVT share of cells | <= 32% | lane 0.93%, top 4.22%, bank 1.58% | release-3, `checks/slvt_share.tcl` |
-| Lane utilization | 60% at most | 55.9% planned, 55.1% placed | release-3, `checks/utilization.tcl` |
-| Top channels | <= 12 um | 11.232 um, 0 cells in them | release-3, `checks/utilization.tcl` |
-| Static IR drop, share of each level | lane 1.0%, top 2.0%, 3.0% in all | lane 0.480% (VDD) and 0.277% (VSS); top 1.111% (VDD) and 1.126% (VSS); 1.59% (VDD) and 1.40% (VSS) in all | signoff-lane-r3, signoff-bank-r3, `checks/ir_split.py` |
-| Scan shift through every chain | every chain | 40 of 40 chains (4 lane, 36 top), longest 564 flops | release-3, `checks/scan_shift.sh` |
+| Idle standard-cell power | <= 15% of full load | 9.41% (9.59 of 101.87 mW at SS, extracted parasitics) | route-t, `checks/idle_power.tcl` |
+| SLVT share of cells | <= 32% | lane 0.93%, top 4.90%, bank 1.75% | route-t, `checks/slvt_share.tcl` |
+| Lane utilization | 60% at most | 55.9% planned, 55.1% placed | route-t, `checks/utilization.tcl` |
+| Top channels | <= 12 um | 11.232 um, 0 cells in them | route-t, `checks/utilization.tcl` |
+| Static IR drop, share of each level | lane 1.0%, top 2.0%, 3.0% in all | lane 0.441% (VDD) and 0.254% (VSS); top 1.108% (VDD) and 1.125% (VSS); 1.55% (VDD) and 1.38% (VSS) in all | route-t, sign-off, `checks/ir_split.py` |
+| Scan shift through every chain | every chain | 40 of 40 chains (4 lane, 36 top), longest 560 flops | route-t, `checks/scan_shift.sh` |
 | Sustained throughput | >= 4000 MBd | 4000 MBd | bench `workload`, every sign-off run |
 | Capacity | >= 4500 MBd | 4500 MBd | bench `capacity`, every sign-off run |
-| DRC and LVS (sign-off decks), both levels | clean | pass | signoff-lane-r3, signoff-bank-r3 |
+| DRC and LVS (sign-off decks), both levels | clean | pass | route-t, sign-off |
 
 Timing figures of the top rest on the SRAMs' typical-only view with a 10% derate, so they are estimates. The
 top's static drop rests on the chip's M8 straps crossing the landing pads at the pitch given in the integration
 notes (pad rows every 8.64 um for each net).
 
-The RTL was frozen at commit 0620f00, and one change has been made since, with its reason in the specification's
-RTL freeze section: the lane no longer computes the y output's CMA error, which no logic read (commit bc4b733).
-Coverage of lines and branches (100% and 99.5% at the top, 100% and 100% in the lane) is checked in CI. One
-mutant of the top survives the bench in every run (`lane_busy` stuck at 1 in the regional gates, which costs clock
-power only), and a second (`gate_enable[2]` stuck at 1) survives in some runs, since the bench may not look inside
-the design; both survived in release-3, and `doc/verification.rst` lists both.
+The RTL was frozen at commit 0620f00, and two changes have been made since, with their reasons in the
+specification's RTL freeze section: the lane no longer computes the y output's CMA error, which no logic read
+(commit bc4b733), and every right-shifted term of the tap update rounds toward zero in place of the floor, whose
+bias pulled the taps off an equalized channel (commit 824f09d). Coverage of lines and branches is checked in CI.
+One mutant of the top, `lane_busy` stuck at 1 in the regional gates, which costs clock power only, survived the
+bench in route-t's top sign-off, as in every earlier run; `doc/verification.rst` lists it with `gate_enable[2]`,
+which survived in some earlier runs. The model test of CMA separation at `TAPS` 10 misses its convergence bar for
+one seed since the rounding change and is listed there as a miss.
 
 What is closed: the specification, interface and review table; the RTL of both levels at full size; the
 reference model and the self-checking bench, which passes its eleven runs against the model with the throughput
 figures above; coverage and mutants at both levels; constraints for both modes; the flow through GDS at both
 levels, with balanced scan chains, the scripted trunk, cloned clock gates, a power grid in one piece and an ECO by
 threshold voltage swaps for hold and leakage; the clock report; the power breakdown; sign-off of both levels at
-release 1.0 and release 1.1. Nothing of the specification's targets is open; `signoff/pending` is empty.
+release 1.0, release 1.1 and route-t. Nothing of the specification's targets is open; `signoff/pending` is empty.
 
 ## Using the repository
 
@@ -74,7 +77,8 @@ synthesis, floorplan, power grid, scan and placement, holds it to the floorplan 
 
 `make bank-final` builds every stage of both levels, each level's ECO for hold and leakage (`make lane-eco`,
 `make bank-eco`) included, and `make signoff` builds them, writes the clock report and runs the whole sign-off of
-both levels with `--record`, the project's own checks (`checks/`) and the power breakdown (`make power-breakdown`)
+both levels with `--record`, the project's own checks (`checks/`, and the floorplan and scan targets of the placed
+top by `make bank-floorplan-check`) and the power breakdown (`make power-breakdown`)
 on the final databases. The lane's sign-off run goes beside the top's stages, and the own checks beside the top's
 sign-off run; each sign-off run's output is in `build/signoff/LEVEL.log`. It runs every part and fails at the end if
 any part failed. The release bars compare a run's figures with `runs/signoff.csv`, and `signoff` refuses
@@ -83,7 +87,8 @@ Results go to `build/`, which is a link to a folder outside the checkout. A stag
 inputs changes. Stages run at 8 threads and the top's detailed route at 12, since a stage repeats exactly only at
 the same thread count. In release-3, on this machine with a development run beside it for its first two hours, the lane's stages
 took 36 minutes and the top's 91 (its detailed route 37), the top's sign-off run 66 minutes (its DRC most of it),
-and `make signoff` 4 h 14 min in all.
+and `make signoff` 4 h 14 min in all. In route-s, with the machine otherwise lightly loaded, the top's stages took
+47 minutes.
 
 ## Hand-off views
 
@@ -91,7 +96,7 @@ and `make signoff` 4 h 14 min in all.
 (one corner a session, from an SDC without a driving cell), the final netlist, the SPEF and the SDC of each mode,
 under `build/views/LEVEL/`. It also holds the top's LEF and database to the chip's reserved M7 tracks
 (`checks/m7_tracks.tcl`). `doc/integration.rst` describes the views, the pins, the supply landing pads, the
-clocks and the budgets for the chip team, and `doc/clock_report.rst` is the clock report of the release run release-3, generated
+clocks and the budgets for the chip team, and `doc/clock_report.rst` is the clock report of run route-t, generated
 by `flow/clock_report.tcl`.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level
@@ -129,7 +134,7 @@ that commit with an empty `build/`, on this machine, not brought to a later comm
 PASS at both levels with `--record` (signoff-lane-r3, signoff-bank-r3), and the clock report and every own check on
 the final databases (utilization and channels, SLVT share, idle power, scan shift, flat timing, power breakdown,
 IR split, each with its bad-input test) passed. In the same checkout, `signoff run --release` passed at both
-levels, and `make views` passed, with the M7 track check on the top's LEF. The later commits change only this README, the run records, `runs/signoff.csv` (written by the record runs
+levels, and `make views` passed, with the M7 track check on the top's LEF. The commits up to 8ece461 change only this README, the run records, `runs/signoff.csv` (written by the record runs
 of release-3) and the clock report's header (regenerated from release-3's databases under its run name), none of
 which is an input of a flow stage. The RTL is release 1.0's.
 
