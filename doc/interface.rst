@@ -206,8 +206,13 @@ subcarrier one slot of two cycles in 16, so the bank equalizes 8 symbols every 2
 ``ch_clk`` cycle (1.0 GHz, 4.0 GBd of symbols).
 
 Each subcarrier has eight staging rows, and freed rows reach the ``ch_clk`` side late, so the order of arrival
-matters as well as the rate. At the full load each subcarrier must get at most one block in every frame of eight
-``ch_clk`` cycles, in any order within the frame. Traffic beyond this limit can fill a ring.
+matters as well as the rate. Each subcarrier may get at most two blocks in every frame of 16 ``ch_clk`` cycles, in
+any order within the frame. Runs of five blocks of one subcarrier, in frames of 40 cycles, lose blocks.
+
+Each packet takes a slot of its subcarrier and a cycle of the interface, so at 4.0 GBd there is no cycle for a
+packet. A subcarrier that carries its full 500 MBd as one block in every frame of eight ``ch_clk`` cycles may take
+one packet in every nine of its visits (18 blocks), in any cycle; one in seven loses blocks. Traffic beyond these
+limits fills a ring, which then drops without any status.
 
 Where requests meet
 -------------------
