@@ -9,8 +9,9 @@ routes on M1 to M7. It leaves M8 and above to the chip, and on M7 it keeps one t
 banks' sample buses. What the ports carry, and in what order, is in the specification and the interface document.
 Here we give what the chip needs to place, supply, clock and time the block.
 
-The figures below are those of release 1.1 (commit 32f7f04, release run release-3) where a section says so.
-Release 1.1 keeps release 1.0's outline, pins and budgets, and changes the clock, power and drop figures.
+The figures below are those of release 1.2 (commit 8871d79, release run release-4) where a section says so.
+Release 1.2 keeps release 1.0's outline, pins and budgets; release 1.1 changed the clock, power and drop figures,
+and release 1.2 changes them again, with the tap update's rounding in the spine.
 
 Outline and pins
 ----------------
@@ -38,7 +39,7 @@ the two macro rows (the staging store and the tap store, 2 um on either side of 
 of each net every 0.768 um. The pads sit on every strap in rows for M8 straps of the chip that run east to west,
 VDD at y = 1.08 + 8.64k um and VSS at y = 3.24 + 8.64k um in the block's coordinates, each joined to the pads
 below it by V7. A pad is left out where its net has no M6 strap below it, so some rows have gaps. The block has
-9,859 pads in run route-h. The top's static drop of 2.0% at most rests on M8 straps at this pitch. If the chip's
+9,886 pads (4,832 VDD, 5,054 VSS) in release-4. The top's static drop of 2.0% at most rests on M8 straps at this pitch. If the chip's
 M8 straps use another pitch, the pad rows are set to it in ``flow/mimo_bank/pdn.tcl`` and the drop is analysed
 again.
 
@@ -95,8 +96,8 @@ clock gates of the north and the south lane of its column. The spine's registers
 separate branch that leaves the trunk at the midpoint. The insertion from the pin must stay within 600 ps at SS
 to any flop or SRAM, which matches the neighbours' budgets. The chip sees only the insertion, but the gate window
 in the table is what lets the eight lanes time alike against the spine. The figures are those of the release run
-release-3, on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full), and
-the mean arrivals at the port registers are sign-off's figures of its run signoff-bank-r3.
+release-4, on extracted parasitics, from ``flow/clock_report.tcl`` (``doc/clock_report.rst`` has them in full), and
+the mean arrivals at the port registers are sign-off's figures of release-4's record run of the top.
 
 .. list-table::
    :header-rows: 1
@@ -107,24 +108,24 @@ the mean arrivals at the port registers are sign-off's figures of its run signof
      - FF
    * - ``eq_clk`` insertion, earliest to latest flop or SRAM
      - 600 ps at SS
-     - 370.7 to 456.9 ps
-     - 234.6 to 302.8 ps
+     - 380.3 to 469.9 ps
+     - 241.1 to 314.6 ps
    * - ``eq_clk`` skew across the block, and within a lane
      - 100 ps, 80 ps
-     - 86.2 ps, 13.2 ps
-     - 68.1 ps, 9.5 ps
+     - 89.7 ps, 13.2 ps
+     - 73.4 ps, 9.5 ps
    * - trunk arrivals at the eight regional gates, window
      - 20 ps
-     - 5.5 ps (228.8 to 234.3 ps)
-     - 5.4 ps (152.9 to 158.3 ps)
+     - 4.9 ps (227.9 to 232.7 ps)
+     - 4.3 ps (152.3 to 156.6 ps)
    * - mean ``eq_clk`` arrival at the port registers (the ``cr_`` outputs and the scan ports)
      -
-     - 378.7 ps
-     - 243.1 ps
+     - 385.8 ps
+     - 249.8 ps
    * - mean ``ch_clk`` arrival at the ingress registers
      -
-     - 146.4 ps
-     - 83.3 ps
+     - 148.1 ps
+     - 83.8 ps
 
 ``ch_clk`` is the channelizer's clock, derived from its ADC, and is asynchronous to ``eq_clk``. It runs at 1000 ps,
 apart from the tolerance of the ADC clock itself. No other period is supported, and the reset windows and arrival
@@ -218,7 +219,8 @@ gives the details under "Where requests meet" and "First accepted cycle after a 
 Power
 -----
 
-The figures below come from the release run release-3 (release 1.1); release-1's are given beside them.
+The figures below come from the release run release-4 (release 1.2); release-3's (release 1.1) are given beside
+them.
 
 .. list-table::
    :header-rows: 1
@@ -227,15 +229,15 @@ The figures below come from the release run release-3 (release 1.1); release-1's
      - Value
      - How it was measured
    * - bank at full load
-     - 189.7 mW, of which 157.6 mW in the lanes (9.40 mW each) and the eleven SRAMs (82.4 mW); release-1: 207.2 mW
-       (lanes 10.78 mW each)
+     - 184.1 mW, of which 151.5 mW in the lanes (8.64 mW each) and the eleven SRAMs (82.4 mW); release-3:
+       189.7 mW (lanes 9.40 mW each)
      - sign-off power of the bench run ``workload`` at SS, with extracted parasitics
    * - standard cells of the whole bank, full load
-     - 107.44 mW (release-1: 124.85 mW)
+     - 101.87 mW (release-3: 107.44 mW)
      - ``checks/idle_power.tcl`` at SS on the bench run ``workload``, with extracted parasitics of both levels and
        without SRAMs
    * - standard cells of the whole bank, idle
-     - 9.55 mW, 8.89% of full load (limit 15%; release-1: 13.08 mW, 10.48%)
+     - 9.59 mW, 9.41% of full load (limit 15%; release-3: 9.55 mW, 8.89%)
      - the same on the bench run ``idle``, with every subcarrier inactive
 
 When idle, the rings stay empty, no slot runs, the regional gates stay shut and the SRAMs are not enabled. The
@@ -265,10 +267,10 @@ analysed from the M7 pads down, so the chip's own drop from its bumps to the pad
      - 18.9 mV
 
 The analysis adds a budget of 1.2 mW for each of the eight ``fakeregfile_32x46`` and 1.8 mW for each of the three
-``fakeregfile_64x64`` to each macro's own power from its Liberty view at the workload's activity. In release-3 (release
-1.1) the top dropped 1.111% on VDD and 1.126% on VSS, and the lane 0.480% and 0.277%, so 1.59% and 1.40% in all
-(``checks/ir_split.py``); in release-1 the top dropped 1.44% and 1.46%, and the lane 0.489% and 0.284%, so 1.93%
-and 1.75% in all.
+``fakeregfile_64x64`` to each macro's own power from its Liberty view at the workload's activity. In release-4 (release
+1.2) the top dropped 1.108% on VDD and 1.125% on VSS, and the lane 0.441% and 0.254%, so 1.55% and 1.38% in all
+(``checks/ir_split.py``); in release-3 the top dropped 1.111% and 1.126%, and the lane 0.480% and 0.277%, so 1.59%
+and 1.40% in all.
 
 SRAM timing
 -----------

@@ -547,3 +547,16 @@ repository with ImageMagick, 500 to 900 pixels wide in 32 or 64 colours (``conve
      - 0 (router)
      - 46,301
      - 7,738.4
+   * - release-4
+     - commit 8871d79, ``make signoff`` in a clean clone with an empty ``build/``, then ``signoff run --release`` at
+       both levels and ``make views``
+     - both
+     - GDS; SIGNOFF PASS at both levels (27 and 29 checks), clock report and every own check pass, both release
+       runs pass (28 and 30 checks), views pass (release 1.2)
+     - +20.0 (sign-off, flat)
+     - 0
+     - +8.1 (FF, both modes; flat +8.1 / +8.1)
+     - 
+     - 0 (deck)
+     - 46,301 top, 22,154 lane
+     - 7,738.7 top, 2,794.4 lane
