@@ -165,7 +165,11 @@ reports and counts apart, and which fails the run if it starts to pass:
    * - ``test_orthogonal_y_taps_separate`` at ``TAPS`` 10
      - With seed 8 the two outputs are on different polarizations, but the y output reaches a correlation of
        only 0.857 against the bar of 0.9 after the test's 1600 CMA visits (x output 0.990). The stream starts
-       half a symbol off the centre tap. The test passed before the tap update's right shift rounded toward zero.
+       half a symbol off the centre tap. The test passed before the tap update's right shift rounded toward zero. A
+       probe outside the tests ran the same seed for 2400, 3200 and 4800 visits (the stream is drawn for its
+       length, so its symbols differ from run to run): both outputs then reached 0.988 or more, on different
+       polarizations, so the miss looks like slow convergence from that start rather than a wrong lock; the test
+       keeps its 1600 visits.
 
 Mutants
 -------
